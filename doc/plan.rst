@@ -1,0 +1,190 @@
+Tensor compression engine: plan
+===============================
+
+The engine ``tce`` sits between the NPU's DMA and its NoC. In the compress
+direction it takes 32-byte raw blocks from the DMA, codes each block as a base
+and eight delta fields, appends the blocks to a nibble-packed stream, and
+writes the stream and a block index to memory over an AXI4 master. In the
+expand direction it finds the first block of a command through a 4-way header
+cache, reads the index and the stream back in 256-byte chunks with up to
+``READ_TAGS`` reads outstanding, restores the blocks in order and hands them to
+the DMA. Each direction moves one block per cycle at 1.0625 GHz, and the two run
+at the same time.
+
+What is seen at the pins, the stream and index format, the error rules and the
+registers are specified in the interface note (*Interface of the tensor
+compression engine*). This plan covers how the engine is built.
+
+The design is implemented flat, as one level named ``tce``, in ASAP7. There are
+two revisions. The base takes the first tape-out. The zero-mask revision is a
+patch under ``eco/zero_mask/`` that make applies to a copy of ``rtl/`` and
+``tb/``, implemented on the base's floorplan with the same outline, keep-out,
+macro placement, pins, power grid and constraints.
+
+Clocks and resets
+-----------------
+
+``clk`` is the core clock (941 ps) and ``reg_clk`` the register clock (1882 ps),
+divided from ``clk`` upstream so that each rising edge of ``reg_clk`` falls on a
+rising edge of ``clk`` at the pins. Paths between the two domains are timed as
+synchronous, and the trees are balanced at the crossing registers.
+
+* A one-cycle pulse from the register domain (``CACHE_CLEAR``) is seen by the
+  core as a level for two core cycles. The core takes its rising edge.
+* A one-cycle event from the core (a completion) is stretched to two core
+  cycles, so that exactly one or two rising edges of ``reg_clk`` see it. The
+  register domain only sets sticky bits from it, so seeing it twice is harmless.
+* Levels (``READ_ID_PER_TAG``, ``AXI_ATTR``, status, counters) cross as they
+  are.
+
+``rst_n`` and ``reg_rst_n`` each go through a two-flop synchronizer of their own
+domain (``tce_sync``), asserted asynchronously and released on the second
+rising edge. Most flops take the synchronized reset synchronously, because
+ASAP7's scan flops have no asynchronous reset. The synchronizers and the port
+valid and ready registers use asynchronous-reset flops and stay out of the
+scan chains. The synchronized reset is ORed into every clock gate's enable.
+
+Clock gates (``tce_clock_gate``, ASAP7's integrated clock gate, test enable on
+``scan_en``) stop the compressor datapath, the expander datapath and the
+header cache when idle. Each enable comes from flops on the free-running clock.
+
+Units
+-----
+
+============= ============================================ =====================
+Unit          Modules                                      Job
+============= ============================================ =====================
+DMA port      ``tce_dma_port``, ``tce_skid``               port registers and
+                                                           skid buffers of the
+                                                           six DMA channels
+Compressor    ``tce_cmp_ctrl``, ``tce_cmp_lane`` (x8),     codes, base, deltas,
+              ``tce_cmp_prefix``, ``tce_cmp_place``,       widths, prefix sum,
+              ``tce_cmp_funnel``                           placement, funnel,
+                                                           index entries
+Write path    ``tce_wr_stage``, ``tce_wr_axi``             staging FIFO, bursts,
+                                                           index lines, write
+                                                           responses, completion
+Fetch         ``tce_exp_ctrl``, ``tce_hdr_cache``,         index and chunk reads,
+              ``tce_rd_axi``, ``tce_len_fifo``             tags, header cache,
+                                                           block lengths
+Reorder       ``tce_rob``                                  in-order release of
+                                                           reads in the
+                                                           one-ID-per-tag mode
+Expander      ``tce_exp_window``, ``tce_exp_lane`` (x8)    block extraction,
+                                                           fields, deltas, codes
+Registers     ``tce_axil``, ``tce_regs``                   AXI4-Lite, registers,
+                                                           interrupt, counters
+Wrappers      ``tce_sram_64x21``, ``tce_sram_256x128``,    macros, clock gates,
+              ``tce_sram_64x256``, ``tce_clock_gate``,     synchronizers
+              ``tce_sync``
+============= ============================================ =====================
+
+Internal interfaces
+~~~~~~~~~~~~~~~~~~~
+
+Inside the engine every channel is a valid/ready pair with the AXI transfer
+rule. The port registers sit in ``tce_dma_port``, ``tce_wr_axi``,
+``tce_rd_axi`` and ``tce_axil``.
+
+DMA port to compressor: ``ccmd_*`` (the command fields), ``in_*`` (raw blocks)
+and ``crsp_*`` (completions), as at the pins.
+
+DMA port to fetch: ``xcmd_*``. The fetch unit raises ``xcmd_accept_ok`` when
+the previous command's reads are all issued and three tags are free. The port
+drives ``dma_xcmd_ready`` from a register that is set only when
+``xcmd_accept_ok`` is high, ``dma_xcmd_ready`` was low in the cycle before,
+and no command waits in the port register.
+
+Fetch to expander, three channels:
+
+================ ===============================================================
+Channel          Fields
+================ ===============================================================
+``ec_*``         one entry a command: ``id``, ``type``, ``zmask``, ``count``,
+                 ``start`` (6 bits, the nibble of the first beat at which the
+                 first block starts), ``malformed``
+``el_*``         one entry a block: ``length`` (7 bits, nibbles), ``err_bus``,
+                 ``err_format``
+``eb_*``         stream beats in stream order: ``data`` (256 bits),
+                 ``err_bus``, ``last`` (the command's last beat)
+================ ===============================================================
+
+A malformed command has an ``ec`` entry and nothing else. Any other command
+has exactly ``count`` ``el`` entries and at least one beat, the last flagged.
+When the fetch unit stops reading because of an error, it flags the remaining
+entries and ends the beats with a beat flagged ``last`` (zeros, with
+``err_bus``, if no stream beat is left to send). The expander delivers
+``count`` blocks, then drops beats up to and including the last.
+
+Compressor pipeline
+-------------------
+
+C1 maps codes and takes each lane's minimum, C2 the block minimum, C3 the
+deltas and widths, C4 the field lengths, their prefix sum and the packing
+inside each lane, C5 places each lane's field at its offset behind the
+header, C6 appends the block to the funnel at the running stream offset and
+emits a full 256-bit word, and C7 writes the staging FIFO.
+
+The funnel holds up to 128 nibbles. When the residue r (0 to 63 nibbles) and
+the block length L together reach 128 nibbles, only the 64 - r nibbles that
+finish the current word enter, the input stalls for a cycle, and the rest (at
+most 81 nibbles) enters next cycle at offset 0. The residue therefore stays
+within 0 to 63 and the running offset is a 6-bit add. A command's last partial
+word is flushed with strobes, one bubble a command.
+
+The staging FIFO (``u_wr_stage0``, ``u_wr_stage1``, 128 beats) gathers two beats
+and writes both macros in one cycle, and reads a pair in another, so one beat
+goes in and one comes out every cycle. A lone last beat is written and read on
+its own.
+
+Fetch and expand
+----------------
+
+On accepting a command the fetch unit issues the index reads that cover the
+command's entries, straight from the index address, and looks up the first
+entry in the header cache. On a hit it issues the first two index chunks and
+then the first stream chunk, which therefore leaves within 8 cycles: X0 is the
+port register, then tag read, compare, line read, entry select and chunk
+address, read request, and the ``axi_arvalid`` register.
+
+Index entries come back as block lengths into ``tce_len_fifo``
+(``LEN_FIFO_DEPTH`` entries of 7 bits). Each index read reserves room for its
+entries before it is issued, so index data is never held back on the read
+channel. After the first, a stream chunk is issued only for bytes that the
+entries received so far place, so its data can always be taken: the expander
+has the lengths of every block in it. This keeps the single read ID free of
+deadlock for any mix of widths, and no read passes the stream's end.
+
+With one read ID the read channel returns data in issue order, and it passes
+through a small FIFO to the expander. ``axi_rready`` falls while that FIFO is
+full. The reorder buffer (``u_rob0``, ``u_rob1``, 256 beats at ``{tag, beat}``)
+is used only with one ID per tag. There every beat is written and released in
+issue order, and a buffered beat costs a write and a read on the single-port
+macros, which caps reads near 16 bytes a cycle.
+
+The expander takes every block's position from the lengths. Its pipeline has
+no loop over the stream: extract the block at its offset from a window of three
+beats (a block of up to 82 nibbles can start at nibble 63), take the header and
+mask word, compute the lane offsets, extract and unpack the lanes, add the
+base and map the codes back.
+
+Memories
+--------
+
+========================= ================= ============ ======================
+Instances                 Macro             Size (um)    Use
+========================= ================= ============ ======================
+``u_hdr_tag0`` to ``3``   fakeram7_64x21    5.51 x 11.2  one way each, 64 sets,
+                                                         tag of address 31:11
+``u_hdr_line0``, ``1``    fakeram_256x128   16.72 x 84.0 256 index lines at
+                                                         ``{way, set}``
+``u_wr_stage0``, ``1``    fakeram7_64x256   33.25 x 46.8 128-beat staging FIFO,
+                                                         even and odd beats
+``u_rob0``, ``1``         fakeram_256x128   16.72 x 84.0 256 beats at
+                                                         ``{tag, beat}``
+========================= ================= ============ ======================
+
+All macros are single-port, with registered reads: data appears after the
+rising edge that samples a read. Each is behind a wrapper with a model of its
+own (``tb/models/``), because the kit ships none for fakeram7_64x256 and its
+other models OR the write data into the array.

@@ -1,0 +1,87 @@
+# Tensor compression engine, both revisions: the specification's limits.
+kind = "block"
+kit = "asap7"
+cells = 92000                      # ceiling: twice the planned 46,000
+
+[limits]
+ir_drop_pct = 3.0                  # static, per rail
+
+[routing]
+top_layer = "M7"                   # signals on M1-M7
+top_supply_layer = "M9"            # power on M8-M9
+
+[power]
+macro_mw.fakeram_256x128 = 4.0     # header lines and reorder buffer
+macro_mw.fakeram7_64x256 = 3.0     # write staging
+macro_mw.fakeram7_64x21 = 0.5      # header tags
+
+# Core clock 1.0625 GHz, register clock divided by two, scan shift 100 MHz.
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.941
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name = "reg_clk"
+modes = ["func"]
+period_ns = 1.882
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.028]
+
+# Port budgets by interface.
+[[timing.port]]
+name = ["dma_*"]
+modes = ["func"]
+input_ns = [0.0, 0.375]
+output_ns = [0.0, 0.375]
+
+[[timing.port]]
+name = ["axi_*"]
+modes = ["func"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = ["axil_*", "irq"]
+modes = ["func"]
+input_ns = [0.0, 0.850]
+output_ns = [0.0, 0.850]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+# Sustained throughput from the workload run of the testbench.
+[[goal]]
+figure = "bench_compress_blocks_per_cycle"
+min = 0.95
+
+# Fetch within 90% of tags x 256 bytes per 200 ns, at most the read channel's 32 bytes a cycle.
+[[goal]]
+figure = "fetch_share_of_bound"
+value = "bench_fetch_bytes_per_cycle / min(32, bench_read_tags * 256 * 0.941 / 200)"
+min = 0.9
+
+# One block a cycle, or 90% of what that fetch bound allows for the workload's bytes a block.
+[[goal]]
+figure = "expand_share_of_target"
+value = "bench_expand_blocks_per_cycle / min(0.95, 0.9 * min(32, bench_read_tags * 256 * 0.941 / 200) / bench_expand_bytes_per_block)"
+min = 1.0
+
+# A header hit issues its read address within 8 cycles of the command's acceptance.
+[[goal]]
+figure = "bench_hit_address_cycles"
+max = 8
