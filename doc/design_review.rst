@@ -1,0 +1,206 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, and a
+second set of cases was raised against it later. Each row gives the failing
+case, its severity, the fix in the plan or the interface note, and the test or
+run that covers it. The state column says what has been run so far.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 27 18 10
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - 1
+     - Funnel residue 54 with a 74-nibble block fills exactly 128 nibbles. One
+       word leaves, the 6-bit offset wraps to 0 and the next block overwrites
+       the waiting word (also 63/74, and 46/82 and 63/82 in the drop).
+     - high
+     - At r + L >= 128 only 64 - r nibbles enter and the rest enters next
+       cycle at offset 0.
+     - bench run ``test=funnel``
+     - open
+   * - 2
+     - A stream with an odd number of beats leaves its last beat in the
+       pairwise staging FIFO, so no burst, response or completion follows.
+     - high
+     - A lone last beat is written and read on its own.
+     - bench run ``test=funnel`` (one block, odd beat counts)
+     - open
+   * - 3
+     - With one ID per tag and a reordering NoC every beat costs a write and
+       a read on the single-port reorder buffer, about 21 bytes a cycle.
+     - high
+     - One read ID by default, so beats arrive in order and bypass the
+       buffer. The per-tag mode and its cap are stated.
+     - workload figure ``fetch_bytes_per_cycle``; run ``test=order``
+     - open
+   * - 4
+     - Walking from header to header is a loop of about 990 ps (1,220 ps in
+       the zero-mask mode).
+     - high
+     - Block positions come from the index. The expander has no loop.
+     - placed timing of both revisions
+     - open
+   * - 5
+     - The first read waited for the end entry and for tags, far beyond 8
+       cycles.
+     - high
+     - First stream read from the first entry alone. A command is taken only
+       when earlier reads are issued and three tags are free.
+     - bench assertion on every hit; figure ``hit_address_cycles``
+     - open
+   * - 6
+     - A blocking cache makes back-to-back short expands miss their end
+       entry, about 0.29 blocks a cycle.
+     - medium
+     - Index lines passing on the read channel are installed. The end entry
+       is not looked up at all.
+     - run ``test=cache`` (back-to-back short expands)
+     - open
+   * - 7
+     - A lookup in flight at a miss refills the same line into a second way.
+     - medium
+     - An install reads the set's tags first and reuses a way that holds the
+       line.
+     - one-hot assertion in the header cache; cold expand of block 1001
+     - open
+   * - 8
+     - Fixed throughput limits assumed 32 tags.
+     - medium
+     - Limits are formulas of ``READ_TAGS``.
+     - workload figures
+     - closed in the limits
+   * - 9
+     - A closed clock gate keeps the cache's valid bits from a synchronous
+       reset, and VALID stays high for cycles after ``rst_n`` falls.
+     - high
+     - Reset ORed into every gate enable. Port valid and ready registers and
+       synchronizers reset asynchronously.
+     - run ``test=resets``; four-state power-up simulation
+     - open
+   * - 10
+     - An SLVERR beat of all ones reads as widths of 15, an end entry past
+       the stream opens a 4 GiB range, a rejected command shifts the DMA
+       stream.
+     - high
+     - Exact block counts, range, length and width checks, errored lines
+       never installed, stream reads bounded by received entries.
+     - run ``test=errors``
+     - open
+   * - 11
+     - A buffer rewritten and expanded again hits stale lines.
+     - medium
+     - Every compress completion clears the cache, and a hit is checked
+       against the index.
+     - run ``test=cache`` (rewrite twice)
+     - open
+   * - 12
+     - Zero-mask fields rounded to nibbles are not 4 + p w bits.
+     - medium
+     - Bit-granular fields. Only the block end is rounded.
+     - model vectors of the drop, both directions
+     - open
+   * - 13
+     - Header-line pair, tags and staging pair stacked need 142 um in a
+       139 um core.
+     - high
+     - Pairs back to back with pins outward. Header cache at the west end of
+       the expand path.
+     - floorplan script and placement congestion
+     - open
+   * - 14
+     - The stage budget assumed 60 ps clock-to-output and 20 ps setup.
+     - low
+     - About 725 ps remain for logic and wire.
+     - placed timing
+     - closed in the plan
+   * - 15
+     - About 1,200 SRAM inputs need 50 ps of hold at every corner.
+     - medium
+     - Useful skew on the macro clocks, delay cells counted.
+     - hold-repair count after the clock tree
+     - open
+   * - 16
+     - FP8 with mixed signs is bounded near 0.86 blocks a cycle by the write
+       channel.
+     - low
+     - Bound stated in the interface note. The throughput limit is defined
+       on a compressible tensor.
+     - a bench run that prints the FP8 rate
+     - open
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 27 18 10
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - R1
+     - With one read ID and widths of 8, index chunks must run far ahead of
+       the stream. If index data cannot be stored, a stream chunk behind a
+       refused index chunk hangs the engine.
+     - high
+     - A FIFO of 512 block lengths. Each index read reserves its room before
+       it is issued, and stream reads after the first cover only bytes that
+       received entries place.
+     - workload (incompressible expand); runs with all widths 8
+     - open
+   * - R2
+     - After one expander stall the single-port reorder buffer never drains
+       at one ID, and reads stay at half rate.
+     - high
+     - With one ID the buffer is not used. Beats pass through a small FIFO
+       and ``axi_rready`` falls while it is full.
+     - workload figure ``expand_blocks_per_cycle``
+     - open
+   * - R3
+     - A register reset in the per-tag mode returns the mode to one ID while
+       reads are outstanding, so chunks are matched to the wrong tags.
+     - high
+     - The core changes mode only with no read outstanding and holds new
+       reads until then.
+     - run ``test=order`` (register reset and mode write with reads
+       outstanding)
+     - open
+   * - R4
+     - A stale index line, installed after a clear or left by the other
+       engine's rewrite, places the first stream read wrongly.
+     - high
+     - The cached first entry is compared with the one the index returns.
+       On a mismatch the speculative data is dropped and the stream is read
+       again.
+     - run ``test=cache`` (index rewritten behind the engine)
+     - open
+   * - R5
+     - Reads bounded by 74 nibbles a block until the end entry is known run
+       past a short stream into other devices.
+     - medium
+     - Stream reads cover only bytes that received entries place, so no read
+       passes the stream's end.
+     - AXI read checker on every run (reads inside the stream)
+     - open
+   * - R6
+     - A hit whose entries span two index chunks needs both before the
+       stream read, and a second command can slip in while ready is still
+       high. The figure measured the first index read.
+     - medium
+     - Three free tags to accept, ready high for one cycle at a time, figure
+       taken at the first stream read.
+     - bench assertion and figure ``hit_address_cycles``
+     - open
