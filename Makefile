@@ -1,0 +1,166 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := test
+
+# REVISION AND BUILD LAYOUT
+REV ?= base
+THREADS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+B := build/$(REV)
+LOGS := $(B)/logs
+ifeq ($(REV),base)
+SRC :=
+else ifeq ($(REV),zm)
+SRC := build/zm/src/
+else
+$(error REV must be base or zm)
+endif
+
+# DESIGN
+json = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(*$(1))')
+export TOP := $(call json,[d["top"]])
+RTL_FILES := $(addprefix $(SRC),$(call json,d["files"]))
+MODEL_FILES := $(addprefix $(SRC),$(wildcard tb/models/*.sv))
+BENCH_TOP := $(call json,[d["bench"]["top"]])
+BENCH_FILES := $(addprefix $(SRC),$(call json,d["bench"]["files"]))
+BENCH_INC := $(addprefix $(SRC),$(call json,d["bench"]["inc"]))
+BENCH_TIMESCALE := $(call json,[d["bench"]["timescale"]])
+BENCH_PERIOD := $(call json,[d["clocks"][0]["period_ns"]])
+CONFIG := signoff/$(if $(filter zm,$(REV)),tce_zm,tce).toml
+PLACED := $(B)/6_place
+
+-include flow/config.mk
+include tools/tools.mk
+export PLATFORM_DIR SLOW_LIBS THREADS
+
+# STAGE STAMPS
+# A stage runs again when the hash of its input files and settings differs from the one stored beside its
+# result. File dates are not used, because build/ can come back from an earlier session under a new checkout.
+# $(call stage,RESULT,INPUT FILES,SETTINGS,COMMAND)
+define stage
+@mkdir -p $(dir $(1)) $(LOGS)
+@hash=$$( { sha256sum $(2) && echo '$(3)'; } | sha256sum | cut -c1-64 ) || { echo "$(1): an input is missing"; exit 1; }; \
+if [ -e $(1) ] && [ "$$(cat $(1).hash 2>/dev/null)" = "$$hash" ]; then \
+  echo "$(1) is up to date"; \
+else \
+  rm -f $(1).hash; \
+  echo "making $(1)"; \
+  ( $(4) ) && echo $$hash > $(1).hash; \
+fi
+endef
+
+.PHONY: FORCE test synth place equiv early zm-src sim model signoff
+
+-include flow/flow.mk
+
+# ZERO-MASK SOURCES
+ZM_PATCHES := $(sort $(wildcard eco/zero_mask/*.patch))
+ZM_INPUTS := design.json $(sort $(wildcard rtl/*.sv tb/*.sv tb/*/*.sv tb/*.svh)) $(ZM_PATCHES)
+ZM_COPY = rm -rf build/zm/src/rtl build/zm/src/tb && mkdir -p build/zm/src && cp -r rtl tb build/zm/src/ \
+  && for patch in $(ZM_PATCHES); do patch -p1 -d build/zm/src < $$patch || exit 1; done \
+  && python3 -c 'import json; d = json.load(open("design.json")); at = lambda names: ["build/zm/src/" + name for name in names]; \
+       d["files"] = at(d["files"]); d["bench"]["files"] = at(d["bench"]["files"]); d["bench"]["inc"] = at(d["bench"]["inc"]); \
+       json.dump(d, open("build/zm/src/design.json", "w"), indent=2)'
+
+zm-src: build/zm/src/design.json
+
+build/zm/src/design.json: FORCE
+	$(call stage,$@,$(ZM_INPUTS),,$(ZM_COPY))
+
+# SYNTHESIS
+SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/func.sdc
+
+synth: $(B)/1_synth.v
+
+$(B)/1_synth.v: FORCE $(if $(SRC),build/zm/src/design.json)
+	$(call stage,$@,$(SYNTH_INPUTS),$(SLOW_LIBS),\
+	  SYNTH_SDC=constraints/func.sdc $(SYNTH_RUN) $(B) $(RTL_FILES) > $(LOGS)/1_synth.log 2>&1 \
+	  && cp constraints/func.sdc $(B)/1_synth.sdc)
+
+# PLACEMENT
+place: $(PLACED).def $(PLACED).v
+
+# EQUIVALENCE
+# The placed netlist is proved against the RTL in functional mode, with scan_en held at 0.
+equiv: $(PLACED).v
+	@mkdir -p $(LOGS)
+	$(EQUIV_RUN) $(B)/equiv $(PLACED).v $(B)/synth_stages $(RTL_FILES) > $(LOGS)/equiv.log 2>&1
+
+# EARLY SIGN-OFF
+early: $(PLACED).def
+	@mkdir -p $(LOGS)
+	signoff run $(CONFIG) --early $(PLACED).def > $(LOGS)/early.log 2>&1
+
+# SIMULATION
+# RUN picks one entry of the bench's plusargs, for example RUN=+test=workload.
+SIM_RUNS = $(if $(RUN),"$(RUN)",$(shell python3 -c 'import json; print(*["\"%s\"" % run for run in json.load(open("design.json"))["bench"]["plusargs"]])'))
+SEED ?= 1
+
+sim: $(if $(SRC),build/zm/src/design.json)
+	@mkdir -p $(B)/sim
+	@printf '%s\n' $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES) $(addprefix -I ,$(BENCH_INC)) > $(B)/sim/files.f
+	@failed=0; \
+	for run in $(SIM_RUNS); do \
+	  name=$$(echo $$run | tr -d '+' | tr ' =' ',='); \
+	  log=$(B)/sim/$$name.log; \
+	  if $(SIM_RUN) -f $(B)/sim/files.f --top $(BENCH_TOP) --timescale $(BENCH_TIMESCALE) --seed $(SEED) \
+	       $$run +period_ns=$(BENCH_PERIOD) > $$log 2>&1 && grep -q 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
+	    echo "sim $$name: pass"; \
+	  else \
+	    echo "sim $$name: FAIL, see $$log"; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
+
+# PROTOCOL MODELS
+model:
+	@mkdir -p build/model
+	@models=$$(ls model/*.m 2>/dev/null); \
+	[ -n "$$models" ] || { echo "model: no Murphi model in model/"; exit 1; }; \
+	for source in $$models; do \
+	  name=$$(basename $$source .m); \
+	  rumur $$source --output build/model/$$name.c \
+	    && cc -O2 -mcx16 -o build/model/$$name build/model/$$name.c -lpthread \
+	    && timeout 300 build/model/$$name > build/model/$$name.log 2>&1 \
+	    && echo "model $$name: pass" || { echo "model $$name: FAIL, see build/model/$$name.log"; exit 1; }; \
+	done
+
+# TESTS
+# Every step runs even after an earlier one failed, and the summary counts them.
+TEST_STEPS = model-tests bench flow equivalence early-signoff layout-check
+
+test:
+	@mkdir -p build/test
+	@passed=0; failed=0; \
+	for step in $(TEST_STEPS); do \
+	  if $(MAKE) --no-print-directory test-$$step REV=base > build/test/$$step.log 2>&1; then \
+	    echo "test $$step: pass"; passed=$$((passed + 1)); \
+	  else \
+	    echo "test $$step: FAIL"; tail -n 15 build/test/$$step.log | sed 's/^/    /'; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+test-model-tests:
+	python3 -m pytest -q model tests
+
+test-bench:
+	signoff run signoff/tce.toml --only lock,design,bench
+
+test-flow: place
+
+test-equivalence: equiv
+
+test-early-signoff: early
+
+test-layout-check: check-layout
+
+# SIGN-OFF
+# Whole runs take most of the machine's memory, so the two revisions run one after the other.
+signoff:
+	$(MAKE) final REV=base
+	signoff run signoff/tce.toml > build/base/logs/signoff.log 2>&1
+	$(MAKE) final REV=zm
+	mkdir -p build/zm/logs
+	signoff run signoff/tce_zm.toml > build/zm/logs/signoff.log 2>&1

@@ -1,0 +1,50 @@
+include = "signoff/tce.limits.toml"
+design = "build/zm/src/design.json"
+related_clocks = [["clk", "reg_clk"]]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[files]
+synth = "build/zm/1_synth.v"
+def = "build/zm/6_final.def"
+gds = "build/zm/6_final.gds"
+
+[[macro]]
+name = "fakeram7_64x21"
+model = ["build/zm/src/tb/models/fakeram7_64x21.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["build/zm/src/tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["build/zm/src/tb/models/fakeram7_64x256.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "core reset, asserted asynchronously and released through tce_sync in the clk domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+modes = ["func"]
+reason = "register reset, asserted asynchronously and released through tce_sync in the reg_clk domain"
+
+[frozen]
+start = "build/base/6_final.def"
+keep = ["pins", "pin_order", "outline"]
