@@ -1,0 +1,12 @@
+# SYNTHESIS
+SYNTH_THREADS ?= 8
+SYNTH_RUN = THREADS=$(SYNTH_THREADS) gatesyn tools/synth.tcl
+
+# PLACE AND ROUTE
+PNR_RUN = laypnr -no_init -no_splash -threads $(THREADS) -exit
+
+# SIMULATION
+SIM_RUN = poppy sim
+
+# EQUIVALENCE
+EQUIV_RUN = THREADS=$(THREADS) tools/equiv.sh
