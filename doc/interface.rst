@@ -50,7 +50,7 @@ Port                        Dir Width Function
 ``dma_crsp_ready``          in  1     compress completion ready
 ``dma_crsp_id``             out 4     id of the command
 ``dma_crsp_status``         out 3     error flags (see Completion status)
-``dma_crsp_length``         out 32    stream length in nibbles, 0 on a command error
+``dma_crsp_length``         out 32    stream length in nibbles, 0 for a malformed command
 =========================== === ===== ===========================================
 
 DMA expand side (``clk``)
@@ -215,7 +215,9 @@ The zero-mask mode is part of the second revision. A command with
   in order of j, w(i) bits each, least significant bit first. Zero deltas take
   no bits.
 * The block is padded with zero bits to a whole number of nibbles, so
-  L = 18 + ceil(sum of p(i) w(i) / 4) nibbles, from 18 to 82.
+  L = 18 + ceil(sum of p(i) w(i) / 4) nibbles, from 18 to 82. The delta of the
+  byte that holds the base is 0, so a compressor writes at most 80 nibbles, but
+  the expander accepts 82.
 
 Stream
 ~~~~~~
@@ -262,9 +264,9 @@ Writes:
 
 A command is malformed when ``zmask`` is 1 in the base revision, ``count`` is
 0, the stream address is not 256-byte aligned, the index address is not
-32-byte aligned, the index (index address + 4 (count + 1) bytes) passes the
-top of the 4 GiB address space, or the largest possible stream (37 count bytes,
-41 count in the zero-mask mode) does. A malformed command takes its ``count``
+32-byte aligned, the index (index address + 4 (count + 1) bytes) ends above
+2^32, or the largest possible stream (37 count bytes, 41 count in the
+zero-mask mode) does. A malformed command takes its ``count``
 blocks (none for a count of 0), writes nothing, and completes with status bit 0
 and length 0.
 
@@ -323,7 +325,7 @@ Header cache:
 A command is malformed when ``zmask`` is 1 in the base revision, ``count`` is
 0, the stream address is not 256-byte aligned, the index address is not
 32-byte aligned, or the index range (index address + 4 (first + count + 1)
-bytes) passes the top of the address space. It reads nothing,
+bytes) ends above 2^32. It reads nothing,
 delivers ``count`` blocks of zeros and completes with status bit 0.
 
 Checks made on the index and on every block:
@@ -334,9 +336,18 @@ Checks made on the index and on every block:
   masks in the zero-mask mode) equals the length from the index.
 
 A failed check sets status bit 2. An error response on any read of the command
-sets status bit 1. From the first block that such a fault reaches, that block
-and every later block of the command are delivered as 32 zero bytes. Blocks
-before it carry their data. The count is exact in every case.
+sets status bit 1. An error response reaches the blocks whose bytes or index
+entries lie in the faulty beat. From the first block that a fault reaches,
+that block and every later block of the command are delivered as 32 zero bytes.
+Blocks before it carry their data, except that once a fault has been seen the
+engine may deliver as zeros every block of the command not yet delivered. A
+command that meets several faults may report the bits of all of them. The
+count is exact in every case.
+
+Nothing else is checked. A lane of width 0 decodes as four zero deltas
+whatever its mask, padding bits are ignored, and base plus delta is taken
+modulo 256. A hand-made block can therefore decode without error although no
+compressor would write it.
 
 Throughput. The read channel carries at most one beat (32 bytes) a cycle. With
 T read tags of 256 bytes and a NoC latency of 200 ns, reads are bounded by
