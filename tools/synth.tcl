@@ -32,38 +32,56 @@ report_estimate > $out_dir/synth_estimate.txt
 write_netlist -flat -paths $out_dir/1_synth.v
 
 # CELLS BY MODULE
+# Modules kept across their borders come in variants (name__hash, name$1), and one variant can have several
+# instances, so cells are counted by instance from the top down and summed under the module's own name.
 set report [open $out_dir/synth_cells.txt]
-set module ""
-array set cells {}
-array set copies {}
+set section ""
+array set own {}
+array set children {}
 array set flavours {L 0 R 0 SL 0}
 while {[gets $report line] >= 0} {
-  if {[regexp {^=== (.+) ===} $line -> name]} {
-    regsub {(__[0-9a-f]+|\$.*| hierarchy)$} $name {} module
-    incr copies($module)
+  if {[regexp {^=== (.+) ===} $line -> section]} {
+    set children($section) {}
     continue
   }
-  if {$module eq "design"} {
+  if {$section eq "design hierarchy"} {
     if {[regexp {^\s+(\d+)\s+[\d.]+\s+\S+_ASAP7_75t_(L|R|SL)$} $line -> count flavour]} {
       incr flavours($flavour) $count
     }
-    continue
-  }
-  if {[regexp {^\s+(\d+)\s+[\d.]+\s+cells$} $line -> count]} {
-    set cells($module) [expr {[info exists cells($module)] ? $cells($module) + $count : $count}]
+  } elseif {[regexp {^\s+(\d+)\s+[\d.]+\s+cells$} $line -> count]} {
+    set own($section) $count
+  } elseif {[regexp {^\s+(\d+)\s+-\s{3}(\S+)$} $line -> count child]} {
+    lappend children($section) $child $count
   }
 }
 close $report
-set total [expr {$flavours(L) + $flavours(R) + $flavours(SL)}]
-set summary [open $out_dir/synth_modules.txt w]
-puts $summary [format "%-24s %6s %8s" module copies cells]
-unset copies(design)
-foreach module [lsort [array names cells]] {
-  puts $summary [format "%-24s %6d %8d" $module $copies($module) $cells($module)]
+
+proc count_instances {section copies} {
+  global own children instances cells
+  set module [regsub {\$\d+$} [regsub {__[0-9a-f]+} $section {}] {}]
+  set instances($module) [expr {[info exists instances($module)] ? $instances($module) + $copies : $copies}]
+  set cells($module) [expr {([info exists cells($module)] ? $cells($module) : 0) + $copies * $own($section)}]
+  foreach {child count} $children($section) {
+    count_instances $child [expr {$copies * $count}]
+  }
 }
-puts $summary [format "%-24s %15d" total $total]
+array set instances {}
+array set cells {}
+count_instances $env(TOP) 1
+
+set standard [expr {$flavours(L) + $flavours(R) + $flavours(SL)}]
+set summary [open $out_dir/synth_modules.txt w]
+puts $summary [format "%-24s %9s %8s" module instances cells]
+foreach module [lsort [array names cells]] {
+  puts $summary [format "%-24s %9d %8d" $module $instances($module) $cells($module)]
+}
+set all 0
+foreach module [array names cells] {
+  incr all $cells($module)
+}
+puts $summary [format "%-24s %18d" total $all]
 puts $summary ""
 foreach flavour {L R SL} {
-  puts $summary [format "%-24s %15d %5.1f%%" "cells of Vt $flavour" $flavours($flavour) [expr {100.0 * $flavours($flavour) / max($total, 1)}]]
+  puts $summary [format "%-24s %18d %5.1f%%" "standard cells $flavour" $flavours($flavour) [expr {100.0 * $flavours($flavour) / max($standard, 1)}]]
 }
 close $summary
