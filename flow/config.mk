@@ -39,6 +39,8 @@ export TAP_DISTANCE_UM = 24
 # POWER GRID
 export PDN_PITCH_UM = 10.8
 export PDN_OFFSET_UM = 2.7
+export PDN_M7_PITCH_UM = 5.4
+export PDN_M7_OFFSET_UM = 1.35
 export PDN_M7_WIDTH_UM = 0.160
 export PDN_M8_WIDTH_UM = 1.6
 export PDN_M9_WIDTH_UM = 1.6

@@ -10,8 +10,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M7 -width $::env(PDN_M7_WIDTH_UM) -pitch $::env(PDN_PITCH_UM) \
-  -offset $::env(PDN_OFFSET_UM)
+add_pdn_stripe -grid core -layer M7 -width $::env(PDN_M7_WIDTH_UM) -pitch $::env(PDN_M7_PITCH_UM) \
+  -offset $::env(PDN_M7_OFFSET_UM)
 add_pdn_stripe -grid core -layer M8 -width $::env(PDN_M8_WIDTH_UM) -pitch $::env(PDN_PITCH_UM) \
   -offset $::env(PDN_OFFSET_UM) -extend_to_boundary
 add_pdn_stripe -grid core -layer M9 -width $::env(PDN_M9_WIDTH_UM) -pitch $::env(PDN_PITCH_UM) \
