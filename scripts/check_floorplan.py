@@ -172,11 +172,13 @@ def read_section(design, section, body, widths):
                 place = (int(tokens[index + 2]), int(tokens[index + 3]), tokens[index + 5])
             design["components"][name] = {"master": tokens[2], "place": place}
         elif section == "PINS":
-            pin = {"use": "SIGNAL", "ports": []}
+            pin = {"use": "SIGNAL", "direction": "INPUT", "ports": []}
             layer = None
             for index, token in enumerate(tokens):
                 if token == "USE":
                     pin["use"] = tokens[index + 1]
+                elif token == "DIRECTION":
+                    pin["direction"] = tokens[index + 1]
                 elif token == "LAYER":
                     layer = (tokens[index + 1], *[int(tokens[index + k]) for k in (3, 4, 7, 8)])
                 elif token in ("PLACED", "FIXED") and layer:
@@ -352,11 +354,9 @@ def check_chains(check, design, masters, chain_count):
         for instance, pin in connections:
             pin_net[(instance, pin)] = net
             if instance == "PIN":
-                direction = "OUTPUT" if design["pins"].get(pin, {}).get("use") != "SIGNAL" else None
-                drivers.setdefault(net, ("PIN", pin)) if pin.startswith(("scan_in", "clk", "reg_clk")) else None
-                loads[net].append(("PIN", pin))
-                continue
-            direction = masters[components[instance]["master"]]["pins"].get(pin, "INPUT")
+                direction = "OUTPUT" if design["pins"].get(pin, {}).get("direction") == "INPUT" else "INPUT"
+            else:
+                direction = masters[components[instance]["master"]]["pins"].get(pin, "INPUT")
             if direction == "OUTPUT":
                 drivers[net] = (instance, pin)
             else:
@@ -436,9 +436,19 @@ def check_chains(check, design, masters, chain_count):
     return lengths
 
 
+def check_reference(check, design, reference, masters):
+    check.expect(design["die"] == reference["die"], "die differs from the reference")
+    for name, component in reference["components"].items():
+        if masters[component["master"]]["class"].startswith("BLOCK"):
+            check.expect(design["components"].get(name) == component, f"macro {name} differs from the reference")
+    for name, pin in reference["pins"].items():
+        check.expect(design["pins"].get(name, {}).get("ports") == pin["ports"], f"pin {name} differs from the reference")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
+    parser.add_argument("--reference", help="DEF of the other revision, whose macros and pins must match")
     args = parser.parse_args()
 
     values = floorplan.settings()
@@ -474,6 +484,9 @@ def main():
     pin_counts = check_pins(check, design, keepout)
     check_keepout(check, design, masters, widths, keepout)
     lengths = check_chains(check, design, masters, int(values["SCAN_CHAINS"]))
+
+    if args.reference:
+        check_reference(check, design, read_def(args.reference, widths), masters)
 
     # ROUTING LAYERS
     check.expect(design["net_layers"] <= SIGNAL_LAYERS,
