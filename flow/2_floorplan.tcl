@@ -24,18 +24,30 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7} {
     $keepout_x0 $keepout_y0 [$die xMax] [$die yMax]
 }
 
-# Rows under the keep-out, and the row just below it whose top rail would reach 9 nm into it,
-# are cut back to its west edge.
-foreach row [$block getRows] {
-  set bbox [$row getBBox]
-  if {[$bbox yMax] >= $keepout_y0 && [$bbox xMax] > $keepout_x0} {
+# Takes a box out of the rows. A row that only touches the box is cut too, because its rail
+# would reach 9 nm into it.
+proc cut_rows_at {block x0 y0 x1 y1} {
+  foreach row [$block getRows] {
+    set bbox [$row getBBox]
+    if {[$bbox yMax] < $y0 || [$bbox yMin] > $y1 || [$bbox xMax] <= $x0 || [$bbox xMin] >= $x1} {
+      continue
+    }
     set site [$row getSite]
-    set sites [expr {($keepout_x0 - [$bbox xMin]) / [$site getWidth]}]
-    odb::dbRow_create $block "[$row getName]_west" $site [$bbox xMin] [$bbox yMin] [$row getOrient] HORIZONTAL \
-      $sites [$site getWidth]
+    set step [$site getWidth]
+    set west_sites [expr {($x0 - [$bbox xMin]) / $step}]
+    set east_x [expr {[$bbox xMin] + (($x1 - [$bbox xMin] + $step - 1) / $step) * $step}]
+    set east_sites [expr {([$bbox xMax] - $east_x) / $step}]
+    foreach {suffix origin sites} [list west [$bbox xMin] $west_sites east $east_x $east_sites] {
+      if {$sites > 0} {
+        odb::dbRow_create $block "[$row getName]_$suffix" $site $origin [$bbox yMin] [$row getOrient] HORIZONTAL \
+          $sites $step
+      }
+    }
     odb::dbRow_destroy $row
   }
 }
+
+cut_rows_at $block $keepout_x0 $keepout_y0 $keepout_x1 $keepout_y1
 
 # MACROS
 source $::env(FLOW_DIR)/macros.tcl

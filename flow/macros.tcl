@@ -78,6 +78,17 @@ set stage0_x [snap_down [expr {$stage1_x - $stage_width}] $core_x0 $site_width]
 put_macro u_wr_stage0 $stage0_x $core_y0 R0
 put_macro u_wr_stage1 $stage1_x $core_y0 MY
 
+# CHANNEL BETWEEN THE REORDER BUFFER AND STAGING PAIRS
+# No macro pin faces this gap, so it is kept for wires that pass through and given no cells.
+set gap_x0 [expr {max($rob0_x, $stage0_x)}]
+set gap_x1 [expr {min($rob1_x + $rob_width, $stage1_x + $stage_width)}]
+set gap_y0 [expr {$core_y0 + $stage_height}]
+if {$gap_x1 > $gap_x0 && $rob_y > $gap_y0} {
+  set gap [lmap value [list $gap_x0 $gap_y0 $gap_x1 $rob_y] {expr {round($value * $dbu)}}]
+  odb::dbBlockage_create $block {*}$gap
+  cut_rows_at $block {*}$gap
+}
+
 # REPORT
 set rob_gap [expr {$rob_y - $core_y0 - $stage_height}]
 puts [format "reorder buffer to staging pair: %.2f um, reorder buffer to keep-out: %.2f um" \
