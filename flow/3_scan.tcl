@@ -13,10 +13,10 @@ if {$scan_en eq "NULL"} {
 }
 
 # SWAP
-# Until the chains are stitched after global placement, each scan input takes the flop's own
-# output, which keeps it timed and adds no pull to placement.
 # Plain flops take their scan twin of the same size and Vt. ASAP7 has no scan flop with an
-# asynchronous reset, so those flops (port valid and ready registers, synchronizers) keep theirs.
+# asynchronous reset, so those flops (port valid and ready registers, synchronizers) stay as they
+# are. Until the chains are stitched after global placement, each scan input takes the flop's own
+# output, which keeps it timed and adds no pull to placement.
 set twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3}
 set swapped 0
 set kept_sync 0

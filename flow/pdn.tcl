@@ -6,7 +6,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # M8 runs along the rails, so a rail under an M8 strap of the other net cannot reach M9 by a
-# via stack of its own. Narrow M7 straps under the M9 straps collect the rails and meet M8 instead.
+# via stack of its own. Narrow M7 straps collect the rails and meet M8 instead. At 5.4 um per net
+# they also keep row ends beside macros, which are fed from one side, within the drop budget.
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
