@@ -70,7 +70,7 @@
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=random +seed=1", "+test=random +seed=2", "+test=funnel", "+test=access", "+test=latency", "+test=errors", "+test=resets"]
+    "plusargs": ["+test=workload", "+test=random +seed=1", "+test=random +seed=2", "+test=funnel", "+test=cases", "+test=access", "+test=latency", "+test=errors", "+test=resets", "+test=zmask"]
   },
   "spec": "doc/interface.rst",
   "model": "model/tce_model.py",

@@ -204,6 +204,8 @@ module tce_tb;
       "workload": test_workload();
       "random":   test_random();
       "funnel":   test_funnel();
+      "cases":    test_cases();
+      "zmask":    test_zmask();
       "access":   test_access();
       "latency":  test_latency();
       "errors":   test_errors();

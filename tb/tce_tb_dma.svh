@@ -342,10 +342,8 @@
 
     k = command.delivered;
     if (dma_out_data !== command.expected[k] && !(dma_out_data === '0 && command.fault_seen_cycle < cycle)) begin
-      report_failure($sformatf("expand %0d block %0d (stream block %0d%s): got %h, expected %h",
-                               command.id, k, command.first + k,
-                               (k >= command.zero_from) ? ", zeros after a fault" : "",
-                               dma_out_data, command.expected[k]));
+      report_failure($sformatf("expand %0d block %0d (stream block %0d, %0d of them before the first fault): got %h, expected %h",
+                               command.id, k, command.first + k, command.zero_from, dma_out_data, command.expected[k]));
     end
     if (k == 0) begin
       command.first_out_cycle = cycle;

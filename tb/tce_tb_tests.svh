@@ -342,6 +342,168 @@
     check_counters();
   endtask
 
+  // REFERENCE VECTORS
+
+  // The cases of cases.hex in file order; the summary file carries no names.
+  string case_names [18] = '{"int8_random", "fp8_mixed_signs", "width8_run", "funnel_base", "single_block",
+                             "odd_beats", "zmask_random", "zmask_random_fp8", "zmask_special", "funnel_zmask",
+                             "zmask_full_blocks", "base_wide_fields", "check_index_short", "check_index_long",
+                             "check_width", "check_length", "check_mask", "check_before_first"};
+
+  logic [31:0]  case_table [8 * 32];
+  logic [255:0] vector_raw [512];
+  logic [255:0] vector_stream [512];
+  logic [31:0]  vector_index [512];
+  logic [255:0] vector_out [512];
+
+  // The model's stream, index and expanded blocks against one case's files.
+  task automatic check_case_vectors(string name, int kind, logic fp8, int blocks, int length, int first, int count,
+                                    logic [2:0] status, logic [31:0] stream_addr, logic [31:0] index_addr);
+    logic [255:0] raw [$];
+    StreamImage   image;
+    ExpandCmd     command;
+    logic [7:0]   vector_byte;
+    logic [2:0]   model_status;
+    int           mismatches;
+
+    mismatches = 0;
+    if (kind == 0) begin
+      for (int k = 0; k < blocks; k++) begin
+        raw.push_back(vector_raw[k]);
+      end
+      image = BlockFormat::encode_stream(raw, fp8);
+      if (image.length() != length) begin
+        report_failure($sformatf("case %s: model stream of %0d nibbles, vectors %0d", name, image.length(), length));
+        mismatches++;
+      end
+      for (int k = 0; k < image.byte_count() && mismatches == 0; k++) begin
+        vector_byte = vector_stream[k / 32][8 * (k % 32) +: 8];
+        if (image.stream_byte(k) !== vector_byte) begin
+          report_failure($sformatf("case %s: model stream byte %0d is 0x%02h, vectors 0x%02h", name, k,
+                                   image.stream_byte(k), vector_byte));
+          mismatches++;
+        end
+      end
+      for (int k = 0; k <= blocks && mismatches == 0; k++) begin
+        if (image.entry[k] !== vector_index[k]) begin
+          report_failure($sformatf("case %s: model index entry %0d is %0d, vectors %0d", name, k,
+                                   image.entry[k], vector_index[k]));
+          mismatches++;
+        end
+      end
+    end
+
+    // the case's own stream and index, expanded by the model
+    for (int beat = 0; beat < (length + 63) / 64; beat++) begin
+      memory.write(stream_addr + 32'(32 * beat), vector_stream[beat], 32'hffff_ffff);
+    end
+    for (int k = 0; k <= blocks; k++) begin
+      memory.write(index_addr + 32'(4 * k) & ~32'h1f, 256'(vector_index[k]) << (32 * (k % 8)),
+                   32'hf << (4 * (k % 8)));
+    end
+    command = new();
+    command.fp8 = fp8;
+    command.first = 30'(first);
+    command.count = count;
+    command.stream_addr = stream_addr;
+    command.index_addr = index_addr;
+    prepare_expand(command);
+    model_status = {command.format_from < command.count, 1'b0, command.malformed};
+    if (model_status !== status) begin
+      report_failure($sformatf("case %s: model expand status %03b, vectors %03b", name, model_status, status));
+    end
+    for (int k = 0; k < count; k++) begin
+      if (command.expected[k] !== vector_out[k]) begin
+        report_failure($sformatf("case %s: model expands block %0d to %h, vectors %h", name, first + k,
+                                 command.expected[k], vector_out[k]));
+        break;
+      end
+    end
+  endtask
+
+  task automatic test_cases();
+    logic [255:0] blocks [$];
+    logic [31:0]  stream_addr;
+    logic [31:0]  index_addr;
+    int           cases;
+    int           checked;
+    string        path;
+
+    cycle_limit = cycle + 30000;
+    foreach (case_table[n]) begin
+      case_table[n] = 32'hffff_ffff;
+    end
+    $readmemh("tests/cases/cases.hex", case_table);
+    cases = 0;
+    while (cases < 32 && case_table[8 * cases] !== 32'hffff_ffff) begin
+      cases++;
+    end
+    if (cases != $size(case_names)) begin
+      report_failure($sformatf("cases.hex holds %0d cases, the bench names %0d", cases, $size(case_names)));
+    end
+
+    checked = 0;
+    for (int n = 0; n < cases && n < $size(case_names); n++) begin
+      stream_addr = 32'ha000_0000 + 32'(n) * 32'h0010_0000;
+      index_addr = 32'ha800_0000 + 32'(n) * 32'h0001_0000;
+      if (case_table[8 * n + 2] != 32'd0) begin
+        continue;
+      end
+      checked++;
+      path = {"tests/cases/", case_names[n]};
+      if (case_table[8 * n] == 32'd0) begin
+        $readmemh({path, "_raw.hex"}, vector_raw);
+      end
+      $readmemh({path, "_stream.hex"}, vector_stream);
+      $readmemh({path, "_index.hex"}, vector_index);
+      $readmemh({path, "_out.hex"}, vector_out);
+      check_case_vectors(case_names[n], int'(case_table[8 * n]), case_table[8 * n + 1][0], int'(case_table[8 * n + 3]),
+                         int'(case_table[8 * n + 4]), int'(case_table[8 * n + 5]), int'(case_table[8 * n + 6]),
+                         case_table[8 * n + 7][2:0], stream_addr, index_addr);
+
+      // the engine compresses the raw blocks over the loaded stream, then expands the case's range
+      if (case_table[8 * n] == 32'd0) begin
+        blocks.delete();
+        for (int k = 0; k < int'(case_table[8 * n + 3]); k++) begin
+          blocks.push_back(vector_raw[k]);
+        end
+        void'(compress(stream_addr, index_addr, blocks, case_table[8 * n + 1][0]));
+        wait_idle();
+      end
+      void'(expand(stream_addr, index_addr, int'(case_table[8 * n + 5]), int'(case_table[8 * n + 6]),
+                   case_table[8 * n + 1][0]));
+      wait_idle();
+    end
+    $display("NOTE %0d of %0d cases of the reference vectors checked, the others are zero-mask cases", checked, cases);
+    check_counters();
+  endtask
+
+  // ZERO-MASK COMMANDS
+
+  // In the base revision a command with zmask set is malformed: it takes or delivers its count and writes nothing.
+  task automatic test_zmask();
+    logic [255:0] blocks [$];
+    logic [31:0]  stream_addr;
+    logic [31:0]  index_addr;
+
+    cycle_limit = cycle + 30000;
+    reg_write(REG_IRQ_ENABLE, 32'h0000_000f);
+    make_blocks(blocks, 300, 2, 1'b0);
+    void'(preload(32'hb000_0000, 32'hb800_0000, blocks, 1'b0));
+    set_backpressure(15);
+    for (int n = 0; n < 24; n++) begin
+      stream_addr = 32'hb100_0000 + 32'(n) * 32'h0001_0000;
+      index_addr = 32'hb900_0000 + 32'(n) * 32'h0000_1000;
+      make_blocks(blocks, $urandom_range(40, 1), 2, n[0]);
+      void'(compress(stream_addr, index_addr, blocks, n[0], n % 3 != 0));
+      void'(expand(32'hb000_0000, 32'hb800_0000, $urandom_range(250), $urandom_range(40, 1), 1'b0, n % 2 == 0));
+    end
+    wait_idle();
+    set_backpressure(0);
+    check_counters();
+    check_interrupts(4'b1111);
+  endtask
+
   // HEADER CACHE AND RANDOM ACCESS
 
   task automatic test_access();
