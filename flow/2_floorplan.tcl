@@ -47,7 +47,10 @@ proc cut_rows_at {block x0 y0 x1 y1} {
   }
 }
 
-cut_rows_at $block $keepout_x0 $keepout_y0 $keepout_x1 $keepout_y1
+# Rows stop two sites short of the keep-out, so that rail ends keep their end-of-line distance
+# from the obstruction.
+set row_stop [expr {$keepout_x0 - 2 * [[[lindex [$block getRows] 0] getSite] getWidth]}]
+cut_rows_at $block $row_stop $keepout_y0 $keepout_x1 $keepout_y1
 
 # MACROS
 source $::env(FLOW_DIR)/macros.tcl

@@ -11,6 +11,10 @@ set site_width [expr {[[lindex [$block getRows] 0] getSpacing] / double($dbu)}]
 # macro pins, 0.060 um above a multiple of 0.048, land on tracks: 2.16 um is the common step.
 set y_step 2.16
 
+# Back-to-back macros keep two sites apart: their M4 supply stripes stop 0.048 um short of the
+# edge, and wide metal and the obstructions on M1 to M4 need 0.072 um of spacing.
+set pair_gap [expr {2 * $site_width}]
+
 proc find_macro {name} {
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock] && [regexp "(^|\[./\])${name}(\[./\]|$)" [$inst getName]]} {
@@ -41,7 +45,7 @@ proc put_macro {name x y orientation} {
 lassign [macro_size [find_macro u_rob0]] rob_width rob_height
 set rob_east [expr {$core_x1 - $::env(FP_KEEPOUT_UM) - $::env(FP_ROB_KEEPOUT_CHANNEL_UM)}]
 set rob1_x [snap_down [expr {$rob_east - $rob_width}] $core_x0 $site_width]
-set rob0_x [snap_down [expr {$rob1_x - $rob_width}] $core_x0 $site_width]
+set rob0_x [snap_down [expr {$rob1_x - $pair_gap - $rob_width}] $core_x0 $site_width]
 set rob_y [snap_down [expr {$core_y1 - $rob_height}] 0 $y_step]
 put_macro u_rob0 $rob0_x $rob_y R0
 put_macro u_rob1 $rob1_x $rob_y MY
@@ -50,10 +54,7 @@ put_macro u_rob1 $rob1_x $rob_y MY
 # North edge near the west end, beside the expand command pins.
 lassign [macro_size [find_macro u_hdr_line0]] line_width line_height
 set line0_x [snap_down [expr {$core_x0 + $::env(FP_LINE_WEST_CHANNEL_UM)}] $core_x0 $site_width]
-set line1_x [snap_down [expr {$line0_x + $line_width}] $core_x0 $site_width]
-if {$line1_x < $line0_x + $line_width} {
-  set line1_x [expr {$line1_x + $site_width}]
-}
+set line1_x [snap_down [expr {$line0_x + $line_width + $pair_gap + $site_width}] $core_x0 $site_width]
 set line_y [snap_down [expr {$core_y1 - $line_height}] 0 $y_step]
 put_macro u_hdr_line0 $line0_x $line_y R0
 put_macro u_hdr_line1 $line1_x $line_y MY
@@ -74,7 +75,7 @@ foreach tag {u_hdr_tag0 u_hdr_tag1 u_hdr_tag2 u_hdr_tag3} {
 lassign [macro_size [find_macro u_wr_stage0]] stage_width stage_height
 set stage_east [expr {$core_x1 - $::env(FP_STAGE_EAST_CHANNEL_UM)}]
 set stage1_x [snap_down [expr {$stage_east - $stage_width}] $core_x0 $site_width]
-set stage0_x [snap_down [expr {$stage1_x - $stage_width}] $core_x0 $site_width]
+set stage0_x [snap_down [expr {$stage1_x - $pair_gap - $stage_width}] $core_x0 $site_width]
 put_macro u_wr_stage0 $stage0_x $core_y0 R0
 put_macro u_wr_stage1 $stage1_x $core_y0 MY
 

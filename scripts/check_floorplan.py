@@ -263,7 +263,7 @@ def check_macros(check, design, masters, core):
         east_box = component_box(components[east], masters, dbu)
         check.expect(components[west]["place"][2] == "N", f"{west_name} is {components[west]['place'][2]}, not N")
         check.expect(components[east]["place"][2] == "FN", f"{east_name} is {components[east]['place'][2]}, not FN")
-        check.expect(0 <= east_box[0] - west_box[2] < site and west_box[1] == east_box[1],
+        check.expect(0 <= east_box[0] - west_box[2] < 4 * site and west_box[1] == east_box[1],
                      f"{west_name} and {east_name} are not back to back")
     for name, orient in SINGLE_MACROS.items():
         instance = find_macro(components, masters, name)
