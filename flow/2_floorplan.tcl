@@ -102,5 +102,15 @@ foreach net {VDD VSS} {
   }
 }
 
+# LAYOUT RULE CHECK
+set drc_report $::env(REV_DIR)/2_floorplan.drc.rpt
+drt::check_drc -output_file $drc_report
+set file [open $drc_report]
+set markers [regexp -all {violation type} [read $file]]
+close $file
+if {$markers > 0} {
+  error "$markers layout rule markers on the floorplan (see $drc_report)"
+}
+
 write_db $::env(REV_DIR)/2_floorplan.odb
 write_def $::env(REV_DIR)/2_floorplan.def
