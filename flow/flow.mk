@@ -46,7 +46,7 @@ check-layout: $(PLACED).def
 # GLOBAL ROUTE ESTIMATE
 congestion: $(PLACED).odb
 	$(PNR_RUN) flow/congestion.tcl > $(LOGS)/congestion.log 2>&1
-	grep -A14 "Routing resources analysis" $(LOGS)/congestion.log
+	grep -A12 "Final congestion report" $(LOGS)/congestion.log
 
 # PICTURES
 picture: $(PLACED).def
