@@ -309,7 +309,10 @@ Header cache:
   When a command's first entry is in the cache, the first stream read leaves
   within 8 cycles of the command's acceptance, counted from the rising edge at
   which ``dma_xcmd_valid`` and ``dma_xcmd_ready`` are both high to the first
-  rising edge at which ``axi_arvalid`` is high for that stream read.
+  rising edge at which ``axi_arvalid`` is high for that stream read. The bound
+  holds when the NoC takes each read address in the cycle it is offered. A
+  cycle in which ``axi_arvalid`` is high and ``axi_arready`` low adds one cycle
+  to it.
 * Every index line that arrives without an error response on the read channel
   may be installed in the cache. A line whose entries fail the checks below is
   not installed.
