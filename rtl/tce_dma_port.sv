@@ -254,6 +254,11 @@ module tce_dma_port (
   // The ready pins of the three outgoing channels go straight to the enables
   // of the output registers. A ready taken through a pin register would be
   // seen a cycle late and halve the rate.
+  logic       out_skid_full;
+  logic       out_push;
+  logic       out_pop;
+  logic [1:0] out_level;
+
   tce_skid #(.WIDTH(256)) u_out_skid (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -263,21 +268,67 @@ module tce_dma_port (
     .out_valid (dma_out_valid),
     .out_ready (dma_out_ready),
     .out_data  (dma_out_data),
-    .full      ()
+    .full      (out_skid_full)
   );
 
+  assign out_push = out_valid && out_ready;
+  assign out_pop = dma_out_valid && dma_out_ready;
+  assign out_level = 2'(dma_out_valid) + 2'(out_skid_full);
+
   // EXPAND COMPLETION
-  tce_skid #(.WIDTH(XRSP_BITS)) u_xrsp_skid (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .in_valid  (xrsp_valid),
-    .in_ready  (xrsp_ready),
-    .in_data   ({xrsp_id, xrsp_status}),
-    .out_valid (dma_xrsp_valid),
-    .out_ready (dma_xrsp_ready),
-    .out_data  ({dma_xrsp_id, dma_xrsp_status}),
-    .full      ()
-  );
+  // A completion waits until the blocks handed over before it have left on
+  // dma_out. Without this it could pass them, because the two channels have
+  // buffers of their own.
+  logic                 xrsp_held;
+  logic                 xrsp_take;
+  logic                 xrsp_send;
+  logic [1:0]           xrsp_blocks_ahead;
+  logic [XRSP_BITS-1:0] xrsp_held_data;
+
+  assign xrsp_ready = !xrsp_held;
+  assign xrsp_take = xrsp_valid && xrsp_ready;
+  assign xrsp_send = xrsp_held
+                  && (xrsp_blocks_ahead == 2'd0 || (xrsp_blocks_ahead == 2'd1 && out_pop))
+                  && (!dma_xrsp_valid || dma_xrsp_ready);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      xrsp_held <= 1'b0;
+      xrsp_blocks_ahead <= 2'd0;
+    end else if (xrsp_take) begin
+      xrsp_held <= 1'b1;
+      xrsp_blocks_ahead <= out_level + 2'(out_push) - 2'(out_pop);
+    end else begin
+      if (xrsp_send) begin
+        xrsp_held <= 1'b0;
+      end
+      if (xrsp_blocks_ahead != 2'd0 && out_pop) begin
+        xrsp_blocks_ahead <= xrsp_blocks_ahead - 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (xrsp_take) begin
+      xrsp_held_data <= {xrsp_id, xrsp_status};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dma_xrsp_valid <= 1'b0;
+    end else if (xrsp_send) begin
+      dma_xrsp_valid <= 1'b1;
+    end else if (dma_xrsp_ready) begin
+      dma_xrsp_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (xrsp_send) begin
+      {dma_xrsp_id, dma_xrsp_status} <= xrsp_held_data;
+    end
+  end
 
   // CHECKS
   ccmd_skid_never_overruns : assert property (@(posedge clk) disable iff (!rst_n)
