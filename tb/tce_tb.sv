@@ -106,7 +106,7 @@ module tce_tb;
   int cycle = 0;
   int cycle_limit;
   string test_name;
-  logic verbose = 1'b0;   // +verbose prints every command, request and completion
+  logic verbose = 1'b0;   // event log on +verbose
 
   task automatic report_failure(string message);
     errors++;

@@ -1,9 +1,9 @@
   // DMA SETTINGS
 
-  int ccmd_gap = 0;      // percent of cycles with the next valid held back
+  int ccmd_gap = 0;      // percent of cycles held back
   int in_gap = 0;
   int xcmd_gap = 0;
-  int crsp_stall = 0;    // percent of cycles with the ready low
+  int crsp_stall = 0;    // percent of cycles not ready
   int out_stall = 0;
   int xrsp_stall = 0;
 
@@ -20,17 +20,17 @@
 
   logic [3:0]   compress_id = 4'd0;
   logic [3:0]   expand_id = 4'd0;
-  int           blocks_taken = 0;        // since the last core reset, as CMP_BLOCKS counts
+  int           blocks_taken = 0;        // since the last core reset
   int           blocks_delivered = 0;
   int           lookups = 0;             // well-formed expands accepted
   int           malformed_expands = 0;
   int           compress_done = 0;       // completions taken
   int           expand_done = 0;
-  int           compress_failed = 0;     // completions with a nonzero status
+  int           compress_failed = 0;     // nonzero completion status
   int           expand_failed = 0;
   int           last_crsp_cycle = 0;
   int           last_xrsp_cycle = 0;
-  logic [3:0]   irq_expected = 4'd0;     // IRQ_STATUS as the completions since its last clear set it
+  logic [3:0]   irq_expected = 4'd0;     // expected IRQ_STATUS
 
   // COMMANDS FROM THE TESTS
 
@@ -75,7 +75,7 @@
     return length >= 32'd10 && length <= 32'd74;
   endfunction
 
-  // An error response reaches the blocks whose bytes or index entries lie in the faulty beat.
+  // blocks reached by an error beat
   function automatic logic bus_reaches(ExpandCmd command, int k, logic length_known);
     logic [31:0] entry_address;
     logic [31:0] first_byte;
@@ -135,7 +135,7 @@
       command.valid_entries++;
     end
 
-    // Every block is scanned for error ranges; decoding stops at the first fault of either kind.
+    // Error ranges are looked up in every block. Decoding stops at the first fault of either kind.
     for (int k = 0; k < command.count; k++) begin
       length_known = (k + 1 < command.valid_entries);
       if (bus_reaches(command, k, length_known)) begin
@@ -169,7 +169,7 @@
       command.expected.push_back('0);
     end
 
-    // beats whose arrival shows the failed check to the engine
+    // beats that reveal the failed check
     failing = command.format_from;
     if (failing < command.count && failing + 1 >= command.valid_entries) begin
       command.fault_beat[0] = (command.index_addr + 32'(4 * (command.first + failing))) & ~32'h1f;
@@ -180,7 +180,7 @@
     end
   endfunction
 
-  // After a fault has been seen the engine may deliver every block not yet delivered as zeros.
+  // fault seen by the engine
   function automatic void note_fault_beat(ExpandCmd command, logic [31:0] address, logic index, logic [1:0] response);
     logic header_fault;
     if (response != 2'b00) begin
@@ -394,7 +394,7 @@
       return;
     end
 
-    // Bit 1 follows the error responses; with faults of both kinds either may stop the engine first.
+    // With faults of both kinds either one may stop the engine first, so bit 2 is then free.
     status_bus = command.read_bus_error;
     if (command.bus_fault && command.format_from == command.count && !status_bus) begin
       report_failure($sformatf("expand %0d: block %0d needs a beat with an error response, but none was read",
@@ -420,7 +420,7 @@
   // DRIVERS AND MONITORS
 
   task automatic dma_step();
-    // dma_in_ready must stay low while no command is owed blocks
+    // ready without a command
     if (dma_in_ready === 1'b1 && compress_feeding.size() == 0) begin
       report_failure("dma_in_ready high with no compress command waiting for blocks");
     end
@@ -517,7 +517,7 @@
     dma_xrsp_ready <= !chance(xrsp_stall);
   endtask
 
-  // A core reset drops every command in flight, and the DMA drops what it had queued.
+  // The DMA drops its queues with the engine's commands.
   task automatic dma_reset();
     ccmd_queue.delete();
     ccmd_shown = null;

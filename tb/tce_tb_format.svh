@@ -1,4 +1,5 @@
-  // The format model and the memory are classes, so that their loops are built once and not at every call.
+  // The format model and the memory are classes, because module functions are inlined at every call and
+  // the bench's build grew tenfold.
 
   typedef struct packed {
     logic [6:0]   nibbles;
@@ -125,7 +126,7 @@
       return image;
     endfunction
 
-    // Restores a block from the stream bits that start at bit 0 of the window; 0 when the header fails the checks.
+    // decode one block, 0 on a failed check
     static function logic unpack_block(logic [319:0] window, logic [31:0] length, logic fp8,
                                        output logic [255:0] raw);
       logic [7:0] base;
@@ -164,7 +165,7 @@
 
     // GENERATORS
 
-    // A raw block whose lanes have exactly the given widths.
+    // raw block of given lane widths
     static function logic [255:0] make_block(int width [8], logic fp8);
       logic [7:0] code [32];
       logic [7:0] delta;
@@ -193,7 +194,7 @@
         end
       end
 
-      // one delta of zero keeps the base where it was placed
+      // keep one zero delta
       for (int i = 0; i < 8; i++) begin
         if (width[i] > 0) begin
           code[4*i+1] = 8'(base);
@@ -207,7 +208,7 @@
       return raw;
     endfunction
 
-    // A block of exactly the given length in nibbles, 10 to 74.
+    // raw block of a given length
     static function logic [255:0] block_of_length(int nibbles, logic fp8);
       int width [8];
       int rest;
@@ -219,8 +220,11 @@
       return make_block(width, fp8);
     endfunction
 
-    // Kinds: 0 slowly varying INT8 activations (lanes of 2 to 4 bits, at most 40 nibbles a block),
-    // 1 all widths 8, 2 widths spread over the whole range, 3 uniform random bytes.
+    // Kinds of block:
+    //   0 slowly varying INT8 activations, lanes of 2 to 4 bits, at most 40 nibbles
+    //   1 every width 8
+    //   2 widths over the whole range
+    //   3 uniform random bytes
     static function logic [255:0] generate_block(int kind, logic fp8);
       int width [8];
       int total;
@@ -302,7 +306,7 @@
       beats[address[31:5]] = merged;
     endfunction
 
-    // Remembers the index words that a write replaces, so that a stale cache line can be recognized.
+    // old index words, for stale cache lines
     function void note_index_rewrite(logic [31:0] address, logic [255:0] data, logic [31:0] strobe);
       logic [255:0] old;
       logic [31:0] place;
@@ -315,7 +319,7 @@
       end
     endfunction
 
-    // Writes a stream and its index behind the engine's back.
+    // backdoor load
     function void load(logic [31:0] stream_addr, logic [31:0] index_addr, StreamImage image);
       logic [255:0] data;
       logic [31:0] strobe;

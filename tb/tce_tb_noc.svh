@@ -1,13 +1,13 @@
   // NOC SETTINGS
 
-  int   aw_stall = 0;            // percent of cycles with the ready low
+  int   aw_stall = 0;            // percent of cycles not ready
   int   w_stall = 0;
   int   ar_stall = 0;
-  int   b_gap = 0;               // percent of cycles with no response offered
+  int   b_gap = 0;               // percent of cycles withheld
   int   r_gap = 0;
-  int   latency_low = 213;       // read latency in cycles, 200 ns at 0.941 ns
+  int   latency_low = 213;       // cycles, 200 ns at 0.941 ns
   int   latency_high = 213;
-  logic reorder = 1'b0;          // return reads of different IDs out of order
+  logic reorder = 1'b0;          // out-of-order returns by ID
 
   // NOC STATE
 
@@ -15,7 +15,7 @@
   WriteBeat    write_beats [$];
   WriteBurst   write_answers [$];
   WriteBurst   answer_shown;
-  ReadBurst    reads [$];        // outstanding, in address order
+  ReadBurst    reads [$];        // outstanding, in issue order
   ReadBurst    read_shown;
   logic        r_shown = 1'b0;
   logic        aw_seen = 1'b0;
@@ -31,9 +31,9 @@
   logic        id_mode = 1'b0;          // CTRL.READ_ID_PER_TAG as written
   int          id_mode_cycle = 0;
 
-  int          line_arrival [logic [31:0]];  // last error-free index beat of each line
-  int          clear_low = 0;                // earliest cycle at which the last cache clear can act
-  int          clear_high = 0;               // latest such cycle
+  int          line_arrival [logic [31:0]];  // last clean return of each line
+  int          clear_low = 0;                // last cache clear, earliest
+  int          clear_high = 0;               // last cache clear, latest
   int          hits = 0;
   int          hit_cycles_most = 0;
   int          read_bytes = 0;
@@ -247,7 +247,7 @@
     logic covered;
     logic [31:0] line;
 
-    // A hit: the first stream read leaves before any index data of the command returns.
+    // A stream read ahead of every index beat of its command marks a hit.
     if (!owner.stream_read_seen && !owner.index_data_seen) begin
       owner.hit = 1'b1;
       hits++;
@@ -288,7 +288,7 @@
     end
     owner.stream_read_seen = 1'b1;
 
-    // Every other stream read holds only bytes that the index data received so far places.
+    // other stream reads
     first_nibble = longint'(owner.entry[0]);
     last_nibble = longint'(owner.entry[owner.valid_entries - 1]);
     for (int n = 0; n < beats; n++) begin
@@ -307,7 +307,7 @@
     end
   endtask
 
-  // Marks the beats of a read in a command's own index or stream beats; 0 when some beat lies outside them.
+  // Marks a read's beats in the command's index or stream range. Returns 0 when a beat lies outside both.
   function automatic logic mark_read(ExpandCmd command, logic [31:0] address, int beats, logic mark,
                                      output logic fresh);
     longint beat;
@@ -335,7 +335,7 @@
   endfunction
 
   // A read belongs to the oldest recent command that it fits and that has not read those beats yet, else to the
-  // newest command. Reads of a command can reach the pins a few cycles after the next command is accepted.
+  // newest one. Reads of a command can reach the pins a few cycles after the next command is accepted.
   function automatic ExpandCmd read_owner(logic [31:0] address, int beats);
     logic fresh;
     ExpandCmd newest;
@@ -536,7 +536,7 @@
   task automatic noc_read_step();
     logic [31:0] address;
 
-    // address, classified when it first appears
+    // address
     if (axi_arvalid && !ar_seen) begin
       ar_seen = 1'b1;
       ar_rise = cycle;

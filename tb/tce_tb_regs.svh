@@ -156,7 +156,7 @@
     end
   endtask
 
-  // Follows the writes that change what the bench expects at the other ports.
+  // register state the other ports depend on
   function automatic void note_register_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe,
                                               logic answered);
     logic [31:0] merged;
@@ -194,7 +194,7 @@
     reg_expect(REG_EXP_BLOCKS, 32'hffff_ffff, 32'(blocks_delivered));
   endtask
 
-  // Hits seen at the pins against the engine's own counts; a malformed expand may count either way.
+  // Pin hits against CACHE_HITS. A malformed expand may count as a miss or not at all.
   task automatic check_cache_counters();
     logic [31:0] hit_count;
     logic [31:0] miss_count;
@@ -209,7 +209,7 @@
     end
   endtask
 
-  // IRQ_STATUS holds the completions since it was last cleared; irq follows IRQ_STATUS AND IRQ_ENABLE.
+  // interrupt status and pin
   task automatic check_interrupts(logic [3:0] enable);
     logic [31:0] value;
     repeat (8) @(posedge reg_clk);

@@ -86,7 +86,7 @@
     check_register_reset_outputs();
   end
 
-  // Asynchronous assertion: the outputs must already be low half a cycle later.
+  // Asynchronous assertion is checked half a cycle later.
   always @(negedge clk) begin
     if (checks_on && !rst_n && core_handshake_outputs() !== 11'd0) begin
       report_failure($sformatf("core outputs %011b after rst_n fell", core_handshake_outputs()));

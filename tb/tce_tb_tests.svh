@@ -123,7 +123,7 @@
     wide_expand = expand(32'h2000_0000, 32'h2800_0000, 0, 1024, 1'b0);
     wait_idle();
 
-    // short expands that start on lines read just before
+    // short expands on cached lines
     for (int n = 0; n < 8; n++) begin
       void'(expand(32'h1000_0000, 32'h1800_0000, 1000 + 40 * n, 40, 1'b0));
     end
@@ -250,7 +250,7 @@
     reg_write(REG_CTRL, 32'h0000_0002);
     reg_expect(REG_CTRL, 32'h0000_0003, 32'h0000_0000);
 
-    // a write and a read offered together: the write is served first
+    // write and read together
     fork
       reg_write(REG_AXI_ATTR, 32'h0000_1234);
       reg_expect(REG_AXI_ATTR, 32'h0000_7f7f, 32'h0000_1234);
@@ -276,7 +276,7 @@
 
     cycle_limit = cycle + 40000;
 
-    // residue 54 then 74 fills the funnel exactly, as does 63 then 74 with one nibble over
+    // residues 54 and 63 before 74
     blocks.delete();
     lengths = {54, 74, 63, 74, 74, 54, 74, 10, 63, 74, 74, 74};
     add_lengths(blocks, lengths, 1'b0);
@@ -287,7 +287,7 @@
     add_lengths(blocks, lengths, 1'b0);
     commands.push_back(compress(32'h5000_0000, 32'h5800_0000, blocks, 1'b0));
 
-    // streams of 1, 3, 5, 7 and 9 beats, and one block alone
+    // odd beat counts
     lengths = '{10};
     blocks.delete();
     add_lengths(blocks, lengths, 1'b0);
@@ -308,7 +308,7 @@
                                   32'h5801_0000 + 32'(beats) * 32'h0000_1000, blocks, 1'b1));
     end
 
-    // every residue against every length
+    // random lengths
     for (int round = 0; round < 4; round++) begin
       make_blocks(blocks, 200, 2, round[0]);
       commands.push_back(compress(32'h5100_0000 + 32'(round) * 32'h0001_0000,
@@ -316,13 +316,13 @@
     end
     wait_idle();
 
-    // write-bound rate: FP8 of both signs, widths near 8
+    // FP8 of both signs
     make_blocks(blocks, 600, 3, 1'b1);
     mixed_fp8 = compress(32'h5200_0000, 32'h5a00_0000, blocks, 1'b1);
     wait_idle();
     print_figure("fp8_mixed_blocks_per_cycle", compress_rate(mixed_fp8));
 
-    // the same streams come back
+    // expand them back
     set_backpressure(20);
     commands.push_back(mixed_fp8);
     foreach (commands[n]) begin
@@ -330,7 +330,7 @@
     end
     wait_idle();
 
-    // the same funnel cases under backpressure
+    // funnel cases with stalls
     blocks.delete();
     lengths = {54, 74, 63, 74, 10, 10, 74, 74, 74};
     add_lengths(blocks, lengths, 1'b1);
@@ -344,7 +344,7 @@
 
   // REFERENCE VECTORS
 
-  // The cases of cases.hex in file order; the summary file carries no names.
+  // Case names in the order of cases.hex, which holds no names.
   string case_names [18] = '{"int8_random", "fp8_mixed_signs", "width8_run", "funnel_base", "single_block",
                              "odd_beats", "zmask_random", "zmask_random_fp8", "zmask_special", "funnel_zmask",
                              "zmask_full_blocks", "base_wide_fields", "check_index_short", "check_index_long",
@@ -356,7 +356,7 @@
   logic [31:0]  vector_index [512];
   logic [255:0] vector_out [512];
 
-  // The model's stream, index and expanded blocks against one case's files.
+  // model against one case
   task automatic check_case_vectors(string name, int kind, logic fp8, int blocks, int length, int first, int count,
                                     logic [2:0] status, logic [31:0] stream_addr, logic [31:0] index_addr);
     logic [255:0] raw [$];
@@ -393,7 +393,7 @@
       end
     end
 
-    // the case's own stream and index, expanded by the model
+    // model expand of the case
     for (int beat = 0; beat < (length + 63) / 64; beat++) begin
       memory.write(stream_addr + 32'(32 * beat), vector_stream[beat], 32'hffff_ffff);
     end
@@ -461,7 +461,7 @@
                          int'(case_table[8 * n + 4]), int'(case_table[8 * n + 5]), int'(case_table[8 * n + 6]),
                          case_table[8 * n + 7][2:0], stream_addr, index_addr);
 
-      // the engine compresses the raw blocks over the loaded stream, then expands the case's range
+      // engine on the same case
       if (case_table[8 * n] == 32'd0) begin
         blocks.delete();
         for (int k = 0; k < int'(case_table[8 * n + 3]); k++) begin
@@ -480,7 +480,7 @@
 
   // ZERO-MASK COMMANDS
 
-  // In the base revision a command with zmask set is malformed: it takes or delivers its count and writes nothing.
+  // In the base revision every zero-mask command is malformed.
   task automatic test_zmask();
     logic [255:0] blocks [$];
     logic [31:0]  stream_addr;
@@ -519,7 +519,7 @@
     make_blocks(blocks, 2048, 2, 1'b0);
     void'(preload(32'h6000_0000, 32'h6800_0000, blocks, 1'b0));
 
-    // cold expand of block 1001 alone, then again from the cache
+    // block 1001, cold then cached
     reg_write(REG_CTRL, 32'h0000_0002);
     wait_cycles(8);
     command = expand(32'h6000_0000, 32'h6800_0000, 1001, 1, 1'b0);
@@ -530,7 +530,7 @@
     command = expand(32'h6000_0000, 32'h6800_0000, 1001, 1, 1'b0);
     wait_idle();
 
-    // first block at the last entry of an index line
+    // first block at a line's last entry
     void'(expand(32'h6000_0000, 32'h6800_0000, 7, 9, 1'b0));
     void'(expand(32'h6000_0000, 32'h6800_0000, 15, 1, 1'b0));
     void'(expand(32'h6000_0000, 32'h6800_0000, 1023, 2, 1'b0));
@@ -538,7 +538,7 @@
     void'(expand(32'h6000_0000, 32'h6800_0000, 2039, 9, 1'b0));
     wait_idle();
 
-    // random access, some starts repeated so that they hit
+    // random access
     for (int n = 0; n < 40; n++) begin
       first = (starts.size() > 0 && chance(40)) ? starts[$urandom_range(starts.size() - 1)] : $urandom_range(2040);
       starts.push_back(first);
@@ -552,7 +552,7 @@
     wait_idle();
     out_stall = 0;
 
-    // back-to-back short expands, each starting where the last one ended
+    // back-to-back short expands
     shorts.delete();
     for (int n = 0; n < 32; n++) begin
       shorts.push_back(expand(32'h6000_0000, 32'h6800_0000, 1200 + 16 * n, 16, 1'b0));
@@ -572,7 +572,7 @@
     check_counters();
   endtask
 
-  // One buffer compressed three times, expanded after each; every compress completion clears the cache.
+  // one buffer rewritten twice
   task automatic test_rewrite();
     logic [255:0] blocks [$];
     for (int pass = 0; pass < 3; pass++) begin
@@ -587,7 +587,7 @@
     end
   endtask
 
-  // The other engine rewrites stream and index behind this one's back; the stale line costs time only.
+  // The other engine rewrites stream and index, with no completion here.
   task automatic test_stale_line();
     logic [255:0] blocks [$];
     ExpandCmd     command;
@@ -624,7 +624,7 @@
     wait_idle();
     print_figure("spread_fetch_bytes_per_cycle", fetch_rate(command));
 
-    // one ID per tag, returned out of order
+    // per-tag IDs out of order
     reg_write(REG_CTRL, 32'h0000_0001);
     wait_cycles(16);
     reg_expect(REG_STATUS, 32'h4, 32'h4);
@@ -633,7 +633,7 @@
     wait_idle();
     print_figure("reorder_fetch_bytes_per_cycle", fetch_rate(command));
 
-    // short commands with stalls on every channel, still out of order
+    // short commands with stalls
     set_backpressure(30);
     latency_low = 10;
     latency_high = 200;
@@ -643,7 +643,7 @@
     wait_idle();
     set_backpressure(0);
 
-    // per-tag IDs returned in order
+    // per-tag IDs in order
     reorder = 1'b0;
     latency_low = 213;
     latency_high = 213;
@@ -695,7 +695,7 @@
     cycle_limit = cycle + 40000;
     reg_write(REG_IRQ_ENABLE, 32'h0000_000c);
 
-    // malformed compress commands take their blocks and write nothing
+    // malformed compress commands
     expect_malformed_compress(32'h8000_0000, 32'h8800_0000, 5, 1'b1);
     expect_malformed_compress(32'h8000_0000, 32'h8800_0000, 0, 1'b0);
     expect_malformed_compress(32'h8000_0080, 32'h8800_0000, 3, 1'b0);
@@ -705,7 +705,7 @@
     expect_malformed_compress(32'hffff_db00, 32'h8800_0000, 257, 1'b0);
     wait_idle();
 
-    // the largest stream and the largest index that end exactly at the top
+    // stream and index ending at 2^32
     make_blocks(blocks, 256, 1, 1'b0);
     void'(compress(32'hffff_db00, 32'h8800_0000, blocks, 1'b0));
     wait_idle();
@@ -718,7 +718,7 @@
     void'(expand(32'h8010_0000, 32'hffff_ffe0, 6, 1, 1'b0));
     wait_idle();
 
-    // malformed expand commands read nothing and deliver zeros
+    // malformed expand commands
     void'(expand(32'h8010_0000, 32'h8800_0000, 0, 4, 1'b0, 1'b1));
     void'(expand(32'h8010_0000, 32'h8800_0000, 0, 0, 1'b0));
     void'(expand(32'h8010_0040, 32'h8800_0000, 0, 4, 1'b0));
@@ -727,7 +727,7 @@
     void'(expand(32'h8010_0000, 32'h8800_0000, 32'h3fff_fff0, 3, 1'b0));
     wait_idle();
 
-    // write errors on the stream and on the index
+    // write errors
     make_blocks(blocks, 100, 2, 1'b0);
     range.low = 32'h8200_0100;
     range.high = 32'h8200_01ff;
@@ -743,7 +743,7 @@
     wait_idle();
     write_errors.delete();
 
-    // read errors on stream and index chunks
+    // read errors
     make_blocks(blocks, 600, 2, 1'b0);
     image = preload(32'h8300_0000, 32'h8c00_0000, blocks, 1'b0);
     address = 32'h8300_0000 + (image.entry[150] >> 1);
@@ -765,16 +765,16 @@
     void'(expand(32'h8300_0000, 32'h8c00_0000, 100, 100, 1'b0));
     wait_idle();
 
-    // an index range past the end of the stream
+    // index range past the stream
     void'(expand(32'h8300_0000, 32'h8c00_0000, 590, 30, 1'b0));
 
-    // a block whose header disagrees with the index, and one with a width over 8
+    // bad header and width over 8
     poke_nibble(32'h8300_0000, image.entry[450] + 32'd2, image.nibble[image.entry[450] + 2] ^ 4'h1);
     poke_nibble(32'h8300_0000, image.entry[520] + 32'd5, 4'hf);
     void'(expand(32'h8300_0000, 32'h8c00_0000, 440, 20, 1'b0));
     void'(expand(32'h8300_0000, 32'h8c00_0000, 515, 10, 1'b0));
 
-    // entries that go backwards
+    // decreasing entries
     poke_word(32'h8c00_0000 + 32'd4 * 32'd560, image.entry[550]);
     void'(expand(32'h8300_0000, 32'h8c00_0000, 555, 10, 1'b0));
     wait_idle();
@@ -796,7 +796,7 @@
     reg_write(REG_AXI_ATTR, 32'h0000_2a51);
     reg_write(REG_IRQ_ENABLE, 32'h0000_0003);
 
-    // core reset alone, idle, with commands offered from the cycle it ends
+    // core reset while idle
     void'(expand(32'h9000_0000, 32'h9800_0000, 0, 64, 1'b0));
     wait_idle();
     core_reset_assert();
@@ -809,7 +809,7 @@
     check_counters();
     reg_expect(REG_AXI_ATTR, 32'h0000_7f7f, 32'h0000_2a51);
 
-    // core reset in the middle of traffic
+    // core reset in traffic
     make_blocks(blocks, 600, 2, 1'b0);
     void'(compress(32'h9200_0000, 32'h9a00_0000, blocks, 1'b0));
     void'(expand(32'h9000_0000, 32'h9800_0000, 0, 800, 1'b0));
@@ -824,7 +824,7 @@
     check_counters();
     check_cache_counters();
 
-    // register reset alone, idle, with an access in the first cycle after it
+    // register reset while idle
     reg_write(REG_CTRL, 32'h0000_0001);
     wait_cycles(8);
     register_reset_assert();
@@ -839,7 +839,7 @@
     reg_expect(REG_ID, 32'hffff_ffff, 32'h5443_4501);
     check_counters();
 
-    // register reset while the core works on; its completions set no IRQ_STATUS bit
+    // register reset in traffic
     reg_write(REG_IRQ_ENABLE, 32'h0000_000f);
     make_blocks(blocks, 300, 2, 1'b0);
     command = compress(32'h9400_0000, 32'h9c00_0000, blocks, 1'b0);
@@ -856,7 +856,7 @@
     end
     check_counters();
 
-    // register reset and ID-mode writes while per-tag reads are outstanding
+    // ID mode changes in per-tag traffic
     reorder = 1'b1;
     latency_low = 50;
     latency_high = 400;
@@ -874,7 +874,7 @@
     void'(expand(32'h9000_0000, 32'h9800_0000, 200, 100, 1'b0));
     wait_idle();
 
-    // core reset with per-tag reads outstanding
+    // core reset in per-tag traffic
     reg_write(REG_CTRL, 32'h0000_0001);
     void'(expand(32'h9000_0000, 32'h9800_0000, 0, 500, 1'b0));
     wait_cycles(350);
