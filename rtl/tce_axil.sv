@@ -155,9 +155,24 @@ module tce_axil (
 
   // READIES
   // A ready is high for one cycle at a time, because whether it was taken is
-  // known only from the pin register a cycle later.
-  assign aw_ready_next = !axil_awready && !aw_held_next && !b_valid_next;
-  assign w_ready_next = !axil_wready && !w_held_next && !b_valid_next;
-  assign ar_ready_next = !axil_arready && !ar_held_next && !r_valid_next;
+  // known only from the pin register a cycle later. All three are offered in
+  // the same cycles, and reads wait for a pending write response, so that a
+  // write and a read presented together arrive together and the write wins.
+  logic offer;
+  logic offer_next;
+
+  assign offer_next = !offer;
+
+  always_ff @(posedge reg_clk) begin
+    if (!reg_rst_n) begin
+      offer <= 1'b0;
+    end else begin
+      offer <= offer_next;
+    end
+  end
+
+  assign aw_ready_next = offer_next && !aw_held_next && !b_valid_next;
+  assign w_ready_next = offer_next && !w_held_next && !b_valid_next;
+  assign ar_ready_next = offer_next && !ar_held_next && !r_valid_next && !b_valid_next;
 
 endmodule
