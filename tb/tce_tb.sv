@@ -104,7 +104,7 @@ module tce_tb;
 
   int errors = 0;
   int cycle = 0;
-  int cycle_limit;
+  int cycle_limit = 100000;
   string test_name;
   logic verbose = 1'b0;   // event log on +verbose
 
@@ -216,7 +216,6 @@ module tce_tb;
   end
 
   initial begin
-    cycle_limit = 100000;
     wait (cycle >= cycle_limit);
     report_failure($sformatf("watchdog: test %s still running after %0d cycles: %s", test_name, cycle_limit,
                              pending_work()));
