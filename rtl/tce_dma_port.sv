@@ -183,6 +183,7 @@ module tce_dma_port (
   logic [255:0] in_skid_data;
   logic [2:0]   in_level;
   logic [2:0]   in_level_next;
+  logic [19:0]  ccmd_pin_count;
   logic [31:0]  blocks_owed;
   logic [31:0]  blocks_owed_next;
 
@@ -209,8 +210,9 @@ module tce_dma_port (
 
   // Blocks still owed to the commands taken at the pin. The ready is held low
   // when none is owed, counting a block that may be arriving in this cycle.
+  assign ccmd_pin_count = ccmd_pin_data[83:64];
   assign blocks_owed_next = blocks_owed
-                          + (ccmd_captured ? 32'(ccmd_pin_data[83:64]) : 32'd0)
+                          + (ccmd_captured ? 32'(ccmd_pin_count) : 32'd0)
                           - 32'(in_captured);
 
   always_ff @(posedge clk) begin
