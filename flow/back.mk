@@ -1,0 +1,94 @@
+export SHIFT_SDC := constraints/shift.sdc
+export FAST_LIBS = $(subst _SS_,_FF_,$(SLOW_LIBS))
+
+# CLOCK TREES
+export CTS_WIRE_LAYER = M5
+export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 24
+export CTS_CLUSTER_DIAMETER = 40
+export SRAM_CLOCK_EARLY_PS = 40
+export SRAM_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
+export SRAM_CLOCK_BUFFER_PS = 30
+export SRAM_CLOCK_WINDOW_PS = 25
+export REG_CLK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
+export REG_CLK_ALIGN_PS = 8
+
+# REPAIR
+export SETUP_MARGIN_PS = 10
+export HOLD_MARGIN_PS = 10
+export HOLD_DELAY_CELLS = */HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*
+
+# ROUTING
+export GRT_ADJUSTMENTS = M2 0.3 M3 0.2 M4 0.2 M5 0.2 M6 0.1 M7 0.2
+export ANTENNA_MARGIN_PCT = 10
+export DRT_SETUP_LIMIT_PS = 20
+export DRT_ITERATIONS = 64
+
+# ECO
+export ECO_SETUP_MARGIN_PS = 5
+export ECO_HOLD_MARGIN_PS = 5
+
+# FINISH
+export FILL_CELLS = $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+export GDS_FILES = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+export LAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+PICTURE_PIXELS = 700
+
+# A stage runs again when its inputs or its own settings change, not for another stage's settings.
+BACK_COMMON := flow/config.mk flow/corners.tcl flow/modes.tcl flow/timing.tcl $(FUNC_SDC) $(SHIFT_SDC)
+settings = $(foreach name,$(sort $(filter $(1),$(.VARIABLES))),$(name)=$($(name)))
+FINAL := $(B)/11_final
+VIEWS := $(FINAL).gds $(FINAL)_slow.lib $(FINAL)_fast.lib $(FINAL).png
+
+.PHONY: cts route final
+
+cts: $(B)/7_cts.odb
+route: $(B)/9_drt.odb
+final: $(VIEWS)
+
+# CLOCK TREES
+$(B)/7_cts.odb: $(PLACED).odb FORCE
+	$(call stage,$@,$< $(BACK_COMMON) flow/cts.tcl,$(call settings,CTS_% SRAM_% REG_CLK_% SETUP_% HOLD_%),\
+	  $(PNR_RUN) flow/cts.tcl > $(LOGS)/7_cts.log 2>&1)
+
+# GLOBAL ROUTE
+$(B)/8_grt.odb: $(B)/7_cts.odb FORCE
+	$(call stage,$@,$< $(BACK_COMMON) flow/route.tcl,$(call settings,GRT_% ANTENNA_% SETUP_% HOLD_%),\
+	  $(PNR_RUN) flow/route.tcl > $(LOGS)/8_grt.log 2>&1)
+
+# DETAILED ROUTE
+$(B)/9_drt.odb: $(B)/8_grt.odb FORCE
+	$(call stage,$@,$< $(BACK_COMMON) flow/droute.tcl,$(call settings,DRT_%),\
+	  $(PNR_RUN) flow/droute.tcl > $(LOGS)/9_drt.log 2>&1)
+
+# ECO
+$(B)/10_eco.odb: $(B)/9_drt.odb FORCE
+	$(call stage,$@,$< $(BACK_COMMON) flow/eco.tcl,$(call settings,ECO_% DRT_% HOLD_%),\
+	  $(PNR_RUN) flow/eco.tcl > $(LOGS)/10_eco.log 2>&1)
+
+# FILL, NETLIST, PARASITICS AND ABSTRACT
+$(FINAL).odb: $(B)/10_eco.odb FORCE
+	$(call stage,$@,$< $(BACK_COMMON) flow/finish.tcl,$(call settings,FILL_%),\
+	  $(PNR_RUN) flow/finish.tcl > $(LOGS)/11_final.log 2>&1)
+
+$(FINAL).def $(FINAL).v $(FINAL)_slow.spef $(FINAL)_fast.spef $(FINAL).lef: $(FINAL).odb ;
+
+# GDS
+$(FINAL).gds: $(FINAL).def FORCE
+	$(call stage,$@,$< scripts/gds_merge.py,$(call settings,GDS_% LAYOUT_%),\
+	  python3 scripts/gds_merge.py --tech $(LAYOUT_TECH) --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+	    --gds $(GDS_FILES) --empty 'fakeram.*' --top $(TOP) --out $@ $< > $(LOGS)/11_gds.log 2>&1)
+
+# TIMING VIEWS
+# Each corner is written in a session of its own, from constraints without the driving cells.
+$(FINAL)_%.lib: $(FINAL).odb FORCE
+	$(call stage,$@,$< $(BACK_COMMON) flow/views.tcl,,\
+	  grep -v set_driving_cell $(FUNC_SDC) > $(FINAL)_views.sdc \
+	  && VIEW_CORNER=$* VIEW_SDC=$(FINAL)_views.sdc $(PNR_RUN) flow/views.tcl > $(LOGS)/11_view_$*.log 2>&1)
+
+# PICTURE
+$(FINAL).png: $(FINAL).def FORCE
+	$(call stage,$@,$< flow/picture.tcl,$(PICTURE_PIXELS),\
+	  PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_PIXELS=$(PICTURE_PIXELS) QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -exit flow/picture.tcl > $(LOGS)/11_picture.log 2>&1)
