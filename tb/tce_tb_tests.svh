@@ -755,11 +755,38 @@
     range.high = range.low + 32'hff;
     range.response = 2'b11;
     read_errors.push_back(range);
+    address = 32'h8300_0000 + (image.entry[330] >> 1) + 32'd32;
+    range.low = address & ~32'h1f;
+    range.high = range.low + 32'h1f;
+    range.response = 2'b10;
+    read_errors.push_back(range);
     void'(expand(32'h8300_0000, 32'h8c00_0000, 100, 100, 1'b0));
     void'(expand(32'h8300_0000, 32'h8c00_0000, 230, 60, 1'b0));
     void'(expand(32'h8300_0000, 32'h8c00_0000, 256, 10, 1'b0));
+    void'(expand(32'h8300_0000, 32'h8c00_0000, 300, 60, 1'b0));
     void'(expand(32'h8300_0000, 32'h8c00_0000, 400, 100, 1'b0));
     wait_idle();
+
+    // read errors with per-tag IDs, out of order, while dma_out stalls
+    reg_write(REG_CTRL, 32'h0000_0001);
+    reorder = 1'b1;
+    out_stall = 70;
+    latency_low = 20;
+    latency_high = 300;
+    void'(expand(32'h8300_0000, 32'h8c00_0000, 100, 100, 1'b0));
+    void'(expand(32'h8300_0000, 32'h8c00_0000, 230, 60, 1'b0));
+    void'(expand(32'h8300_0000, 32'h8c00_0000, 256, 10, 1'b0));
+    void'(expand(32'h8300_0000, 32'h8c00_0000, 300, 60, 1'b0));
+    for (int n = 0; n < 6; n++) begin
+      void'(expand(32'h8310_0040, 32'h8c00_0000, 0, 3, 1'b0));
+    end
+    wait_idle();
+    reg_write(REG_CTRL, 32'h0000_0000);
+    reorder = 1'b0;
+    out_stall = 0;
+    latency_low = 213;
+    latency_high = 213;
+
     read_errors.delete();
     void'(expand(32'h8300_0000, 32'h8c00_0000, 230, 60, 1'b0));
     void'(expand(32'h8300_0000, 32'h8c00_0000, 100, 100, 1'b0));
