@@ -246,6 +246,7 @@ def main():
     netlist = Netlist(args.netlist)
     drivers = driver_map(netlist, models)
     scan_flops = [name for name, (master, _) in netlist.cells.items() if kind_of(master) == "scan"]
+    other_flops = [name for name, (master, _) in netlist.cells.items() if master.startswith("DFF")]
 
     # TRACE
     chains, owner, problems = trace_chains(netlist, drivers)
@@ -273,7 +274,8 @@ def main():
     results, verdict = read_results(log_path)
 
     # REPORT
-    print(f"netlist {args.netlist}: {len(scan_flops)} scan flops, {len(netlist.cells)} cells")
+    print(f"netlist {args.netlist}: {len(netlist.cells)} cells, {len(scan_flops)} scan flops, "
+          f"{len(other_flops)} flops outside the chains")
     print(f"{'chain':>5} {'clock':<8} {'traced':>7} {'seen':>7} {'inverted':>8} {'checked':>8} {'errors':>7}")
     for chain in chains:
         result = results.get(chain["index"])
