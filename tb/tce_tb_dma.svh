@@ -341,7 +341,8 @@
     command = expand_delivering[0];
 
     k = command.delivered;
-    if (dma_out_data !== command.expected[k] && !(dma_out_data === '0 && command.fault_seen_cycle < cycle)) begin
+    if (!command.racing && dma_out_data !== command.expected[k]
+        && !(dma_out_data === '0 && command.fault_seen_cycle < cycle)) begin
       report_failure($sformatf("expand %0d block %0d (stream block %0d, %0d of them before the first fault): got %h, expected %h",
                                command.id, k, command.first + k, command.zero_from, dma_out_data, command.expected[k]));
     end
@@ -391,6 +392,9 @@
       if (dma_xrsp_status !== 3'b001) begin
         report_failure($sformatf("malformed expand %0d: status %03b, expected 001", command.id, dma_xrsp_status));
       end
+      return;
+    end
+    if (command.racing) begin
       return;
     end
 

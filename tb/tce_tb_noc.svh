@@ -260,6 +260,10 @@
       end
 
       line = (owner.index_addr + 32'(4 * owner.first)) & ~32'h1f;
+      if (owner.racing) begin
+        owner.stream_read_seen = 1'b1;
+        return;
+      end
       if ((!line_arrival.exists(line) || line_arrival[line] < clear_low) && owner.accept_cycle > clear_high + 8) begin
         report_failure($sformatf("expand %0d hit index line 0x%08h, which no read has brought since the cache was cleared",
                                  owner.id, line));
@@ -287,6 +291,9 @@
       return;
     end
     owner.stream_read_seen = 1'b1;
+    if (owner.racing) begin
+      return;
+    end
 
     // other stream reads
     first_nibble = longint'(owner.entry[0]);
@@ -385,7 +392,7 @@
     void'(mark_read(owner, axi_araddr, int'(axi_arlen[2:0]) + 1, 1'b1, fresh));
     if (longint'(axi_araddr) >= (owner.index_low & ~64'h1f) && longint'(axi_araddr) < owner.index_high) begin
       ar_index = 1'b1;
-      for (int n = 0; n <= int'(axi_arlen[2:0]); n++) begin
+      for (int n = 0; n <= int'(axi_arlen[2:0]) && !owner.racing; n++) begin
         if (!overlaps(longint'(axi_araddr) + 32 * n, longint'(axi_araddr) + 32 * n + 32,
                       longint'(owner.index_low), longint'(owner.index_high))) begin
           report_failure($sformatf("expand %0d: index read beat 0x%08h outside entries %0d to %0d",

@@ -35,6 +35,7 @@
     logic [31:0]  index_addr;
 
     bit           malformed;
+    bit           racing;          // stream still being compressed, so data and status are free
     logic [31:0]  entry [];        // entries first to first + count
     logic [255:0] expected [$];
     int           format_from;     // first block that fails a check, count if none

@@ -110,11 +110,16 @@
     // long compress
     make_blocks(blocks, 4096, 0, 1'b0);
     long_compress = compress(32'h1000_0000, 32'h1800_0000, blocks, 1'b0);
+    wait_cycles(1000);
+    reg_expect(REG_STATUS, 32'h3, 32'h1);
     wait_idle();
 
     // its expand at 200 ns
     long_expand = expand(32'h1000_0000, 32'h1800_0000, 0, 4096, 1'b0);
+    wait_cycles(1000);
+    reg_expect(REG_STATUS, 32'h3, 32'h2);
     wait_idle();
+    reg_expect(REG_STATUS, 32'h3, 32'h0);
     expand_bytes = ratio(long_expand.bytes_read, long_expand.count);
 
     // incompressible stream at 200 ns
@@ -163,6 +168,7 @@
     int          count;
     int          slot;
     logic [31:0] attr;
+    ExpandCmd    racer;
 
     cycle_limit = cycle + 60000;
     set_backpressure(25);
@@ -183,6 +189,11 @@
         void'(compress(32'h4000_0000 + 32'(slot) * 32'h0010_0000, 32'h4800_0000 + 32'(slot) * 32'h0001_0000,
                        blocks, slot_fp8[slot]));
       end
+
+      // an expand of a stream still being compressed owes its blocks and a completion only
+      racer = expand(32'h4000_0000 + 32'(slot) * 32'h0010_0000, 32'h4800_0000 + 32'(slot) * 32'h0001_0000, 0,
+                     slot_blocks[slot], slot_fp8[slot]);
+      racer.racing = 1'b1;
       for (int n = 0; n < 10; n++) begin
         slot = ((round + 1) % 2) * 4 + $urandom_range(3);
         if (slot_blocks[slot] > 0) begin
