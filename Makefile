@@ -7,6 +7,7 @@ REV ?= base
 THREADS ?= 4
 FLOW_HOME ?= /opt/orfs/flow
 B := build/$(REV)
+export REV_DIR := $(B)
 LOGS := $(B)/logs
 ifeq ($(REV),base)
 SRC :=

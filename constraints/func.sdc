@@ -53,7 +53,8 @@ set_output_delay {*}$register -max 850 $axil_out
 set_output_delay {*}$register -min 0 $axil_out
 
 # SCAN PORTS (clk)
-# In functional mode the chains still connect flops to the scan ports, so the ports get the core budget of the AXI4 master.
+# Scan data means nothing in functional mode, but the chains still join the scan pins to flops, so they are timed
+# with the budget of the AXI4 master.
 set_input_delay {*}$core -max 470 [get_ports scan_in*]
 set_input_delay {*}$core -min 0 [get_ports scan_in*]
 set_output_delay {*}$core -max 470 [get_ports scan_out*]

@@ -27,6 +27,14 @@ model = ["build/zm/src/tb/models/fakeram_256x128.sv"]
 name = "fakeram7_64x256"
 model = ["build/zm/src/tb/models/fakeram7_64x256.sv"]
 
+# The specification gives the scan pins a budget only in shift mode. In functional mode the chains still join
+# them to flops, so they are held to the AXI4 master's budget.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
