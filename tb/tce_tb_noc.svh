@@ -8,6 +8,8 @@
   int   latency_low = 213;       // cycles, 200 ns at 0.941 ns
   int   latency_high = 213;
   logic reorder = 1'b0;          // out-of-order returns by ID
+  int   ar_hold = 0;             // cycles without axi_arready after each expand is accepted
+  int   ar_hold_until = 0;
 
   // NOC STATE
 
@@ -574,7 +576,7 @@
       end
     end
     axi_rvalid <= r_shown;
-    axi_arready <= !chance(ar_stall);
+    axi_arready <= !chance(ar_stall) && cycle >= ar_hold_until;
   endtask
 
   task automatic noc_reset();

@@ -654,6 +654,14 @@
     wait_idle();
     set_backpressure(0);
 
+    // a hit while the read-address channel is held for 8 cycles
+    void'(expand(32'h7000_0000, 32'h7800_0000, 600, 40, 1'b1));
+    wait_idle();
+    ar_hold = 8;
+    void'(expand(32'h7000_0000, 32'h7800_0000, 640, 40, 1'b1));
+    wait_idle();
+    ar_hold = 0;
+
     // per-tag IDs in order
     reorder = 1'b0;
     latency_low = 213;
