@@ -96,10 +96,12 @@ early: $(PLACED).def
 # RUN picks one entry of the bench's plusargs, for example RUN=+test=workload.
 SIM_RUNS = $(if $(RUN),"$(RUN)",$(shell python3 -c 'import json; print(*["\"%s\"" % run for run in json.load(open("design.json"))["bench"]["plusargs"]])'))
 SEED ?= 1
+# The RTL instantiates the kit's clock gate, whose model comes from the kit.
+KIT_MODELS = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 sim: $(if $(SRC),build/zm/src/design.json)
 	@mkdir -p $(B)/sim
-	@printf '%s\n' $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES) $(addprefix -I ,$(BENCH_INC)) > $(B)/sim/files.f
+	@printf '%s\n' $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES) $(addprefix -I ,$(BENCH_INC)) $(addprefix -v ,$(KIT_MODELS)) > $(B)/sim/files.f
 	@failed=0; \
 	for run in $(SIM_RUNS); do \
 	  name=$$(echo $$run | tr -d '+' | tr ' =' ',='); \
