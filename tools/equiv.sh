@@ -29,6 +29,12 @@ open(sys.argv[2], "w").write(header + ";" + body)
 PYTHON
 
 # JOB
+# Where the RTL leaves a value open (x, undriven, full_case, parallel_case), any value of the netlist passes there.
+golden_x=free
+if grep -qE '^(x|undriven|full_case|parallel_case) ' "$work/in/ref.findings"; then
+  golden_x=dont_care
+  grep -E '^(x|undriven|full_case|parallel_case) ' "$work/in/ref.findings" | sed 's/^/open in the RTL: /'
+fi
 libraries=$(printf "'%s', " $SLOW_LIBS)
 cat > "$work/job.yaml" <<YAML
 input_paths:
@@ -38,7 +44,7 @@ verilog_design1_top: '$TOP'
 verilog_design2_top: '$TOP'
 liberty_files: [${libraries%, }]
 mode: replace
-golden_x: free
+golden_x: $golden_x
 coarse_cells: true
 clock: ['clk', 'reg_clk']
 constants: {scan_en: 0}
