@@ -307,6 +307,7 @@
   task automatic accept_expand(ExpandCmd command);
     prepare_expand(command);
     command.accept_cycle = cycle;
+    command.accept_ar_stalls = ar_stalls;
     ar_hold_until = cycle + ar_hold;
     if (verbose) begin
       $display("cycle %0d: expand %0d accepted, blocks %0d to %0d, stream 0x%08h, index 0x%08h, first entry %0d",

@@ -10,6 +10,7 @@
   logic reorder = 1'b0;          // out-of-order returns by ID
   int   ar_hold = 0;             // cycles without axi_arready after each expand is accepted
   int   ar_hold_until = 0;
+  int   ar_stalls = 0;           // cycles with axi_arvalid high and axi_arready low
 
   // NOC STATE
 
@@ -248,17 +249,20 @@
     logic [31:0] cached;
     logic covered;
     logic [31:0] line;
+    int hit_cycles;
 
     // A stream read ahead of every index beat of its command marks a hit.
     if (!owner.stream_read_seen && !owner.index_data_seen) begin
+      // Cycles in which the NoC held back an earlier read address do not count.
       owner.hit = 1'b1;
       hits++;
-      if (cycle - owner.accept_cycle > hit_cycles_most) begin
-        hit_cycles_most = cycle - owner.accept_cycle;
+      hit_cycles = cycle - owner.accept_cycle - (ar_stalls - owner.accept_ar_stalls);
+      if (hit_cycles > hit_cycles_most) begin
+        hit_cycles_most = hit_cycles;
       end
-      if (cycle - owner.accept_cycle > 8) begin
-        report_failure($sformatf("expand %0d: header hit took %0d cycles from acceptance to axi_arvalid",
-                                 owner.id, cycle - owner.accept_cycle));
+      if (hit_cycles > 8) begin
+        report_failure($sformatf("expand %0d: header hit took %0d cycles from acceptance to axi_arvalid, %0d without read-address stalls",
+                                 owner.id, cycle - owner.accept_cycle, hit_cycles));
       end
 
       line = (owner.index_addr + 32'(4 * owner.first)) & ~32'h1f;
@@ -554,6 +558,9 @@
     if (axi_arvalid && axi_arready) begin
       ar_seen = 1'b0;
       read_request_taken();
+    end
+    if (axi_arvalid && !axi_arready) begin
+      ar_stalls++;
     end
 
     // data

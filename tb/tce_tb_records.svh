@@ -54,6 +54,7 @@
     bit           stream_beat_read [];
 
     int           accept_cycle;
+    int           accept_ar_stalls; // read-address stall cycles seen before acceptance
     int           delivered;
     bit           read_bus_error;
     bit           stream_read_seen;
