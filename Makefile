@@ -53,6 +53,7 @@ endef
 .PHONY: FORCE test synth place equiv early zm-src sim model signoff
 
 -include flow/flow.mk
+-include flow/back.mk
 
 # ZERO-MASK SOURCES
 ZM_PATCHES := $(sort $(wildcard eco/zero_mask/*.patch))

@@ -12,8 +12,8 @@ sdc = ["constraints/shift.sdc"]
 
 [files]
 synth = "build/base/1_synth.v"
-def = "build/base/6_final.def"
-gds = "build/base/6_final.gds"
+def = "build/base/11_final.def"
+gds = "build/base/11_final.gds"
 
 [[macro]]
 name = "fakeram7_64x21"

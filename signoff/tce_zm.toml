@@ -12,8 +12,8 @@ sdc = ["constraints/shift.sdc"]
 
 [files]
 synth = "build/zm/1_synth.v"
-def = "build/zm/6_final.def"
-gds = "build/zm/6_final.gds"
+def = "build/zm/11_final.def"
+gds = "build/zm/11_final.gds"
 
 [[macro]]
 name = "fakeram7_64x21"
@@ -54,5 +54,5 @@ modes = ["func"]
 reason = "register reset, asserted asynchronously and released through tce_sync in the reg_clk domain"
 
 [frozen]
-start = "build/base/6_final.def"
+start = "build/base/11_final.def"
 keep = ["pins", "pin_order", "outline"]
