@@ -48,7 +48,7 @@ module tce_exp_ctrl
   output logic                   allocate_last_read,
   output logic [2:0]             allocate_low,
   output logic [2:0]             allocate_high,
-  output logic                   allocate_spec,
+  output logic                   allocate_speculative,
   input  logic                   tag_free,
   input  logic                   tag_free_index,
 
@@ -84,9 +84,9 @@ module tce_exp_ctrl
 );
 
   localparam logic [COUNT_BITS:0] FIFO_DEPTH = (COUNT_BITS + 1)'(LEN_FIFO_DEPTH);
-  localparam int STREAM_AHEAD = 176;
-  localparam int INDEX_TAGS = 6;            // tags that stream reads leave to the index
-  localparam logic [COUNT_BITS:0] START_ROOM = (COUNT_BITS + 1)'(127);    // lengths of the first two index reads
+  localparam logic [COUNT_BITS:0] START_ROOM = (COUNT_BITS + 1)'(127);  // lengths of the first two index reads
+  localparam int INDEX_TAGS = 6;       // tags that stream reads leave to the index
+  localparam int STREAM_AHEAD = 176;   // blocks of stream read ahead of the expander
 
   function automatic logic not_before(input logic [25:0] later, input logic [25:0] earlier);
     logic [25:0] difference;
@@ -245,15 +245,15 @@ module tce_exp_ctrl
   logic [25:0] stream_next;
   logic        stream_started;
   logic        stream_done;
-  logic        spec_pending;
-  logic        spec_issued;
+  logic        speculative_pending;
+  logic        speculative_issued;
   logic [25:0] chunk_end;
   logic        final_reached;
   logic        final_left;
   logic [25:0] stream_last;
   logic        stream_ready;
-  logic        spec_ready;
-  logic [25:0] spec_next;
+  logic        speculative_ready;
+  logic [25:0] speculative_next;
 
   assign chunk_end = {stream_next[25:3], 3'b111};
   assign final_reached = not_before(chunk_end, final_beat);
@@ -261,8 +261,12 @@ module tce_exp_ctrl
   assign stream_last = (use_final && final_reached) ? final_beat : chunk_end;
   assign stream_ready = stream_started && !stream_done && !stop_stream
                         && (use_final ? final_left : feedback_ok && not_before(known_beat, chunk_end));
-  // Blocks whose stream reads are out, estimated from below: the lengths in
-  // the FIFO less at most seven for every beat not yet read.
+
+  // STREAM LEAD
+  // The expander takes at most a block a cycle, so stream data read more than
+  // a round trip ahead only waits in the NoC, where it holds back the index
+  // beats behind it. The lead is counted from below as the lengths in the FIFO
+  // less seven for every beat not yet read, so the bound sits under 212.
   logic [25:0]         known_limit;
   logic [25:0]         unread_beats;
   logic [COUNT_BITS:0] unread_bound;
@@ -273,9 +277,9 @@ module tce_exp_ctrl
   assign unread_bound = unread_beats[25:7] != '0 ? '1 : (COUNT_BITS + 1)'({unread_beats[6:0], 3'b000} - {3'b000, unread_beats[6:0]});
   assign ahead = unread_bound >= (COUNT_BITS + 1)'(fifo_count) ? '0 : (COUNT_BITS + 1)'(fifo_count) - unread_bound;
 
-  assign spec_ready = spec_pending && age == 3'd4 && !first_two && !entry_known && !use_final
+  assign speculative_ready = speculative_pending && age == 3'd4 && !first_two && !entry_known && !use_final
                       && !stop_index;
-  assign spec_next = {lookup_entry[31:9] + 23'd1, 3'b000};
+  assign speculative_next = {lookup_entry[31:9] + 23'd1, 3'b000};
 
   // REQUEST CHOICE
   // The first two index reads go first, then the speculative stream read of a
@@ -286,7 +290,7 @@ module tce_exp_ctrl
   logic [TAG_BITS-1:0]    head;
   logic                   switch_pending;
   logic                   can_request;
-  logic                   issue_spec;
+  logic                   issue_speculative;
   logic                   issue_index;
   logic                   issue_stream;
   logic                   issue;
@@ -296,16 +300,16 @@ module tce_exp_ctrl
   assign switch_pending = id_per_tag_req != id_per_tag_active;
   assign can_request = active_valid && age >= 3'd2 && !malformed && !switch_pending
                        && (!request_valid || request_ready) && free_count != '0;
-  assign issue_spec = can_request && spec_ready;
-  assign issue_index = can_request && !spec_ready && !index_done && !stop_index && room_ok
-                       && (first_two || !spec_pending);
-  assign issue_stream = can_request && !spec_ready && !issue_index && !first_two && stream_ready
+  assign issue_speculative = can_request && speculative_ready;
+  assign issue_index = can_request && !speculative_ready && !index_done && !stop_index && room_ok
+                       && (first_two || !speculative_pending);
+  assign issue_stream = can_request && !speculative_ready && !issue_index && !first_two && stream_ready
                         && stream_tags < (TAG_BITS + 1)'(READ_TAGS - INDEX_TAGS)
                         && ahead < (COUNT_BITS + 1)'(STREAM_AHEAD);
-  assign issue = issue_spec || issue_index || issue_stream;
+  assign issue = issue_speculative || issue_index || issue_stream;
 
-  assign stream_offset = issue_spec ? lookup_entry[31:6] : stream_next;
-  assign len_next = issue_spec ? ~lookup_entry[8:6]
+  assign stream_offset = issue_speculative ? lookup_entry[31:6] : stream_next;
+  assign len_next = issue_speculative ? ~lookup_entry[8:6]
                   : issue_index ? index_last_position[5:3]
                   : stream_last[2:0] - stream_next[2:0];
 
@@ -336,11 +340,11 @@ module tce_exp_ctrl
   assign allocate_last_read = index_last_read;
   assign allocate_low = index_position;
   assign allocate_high = index_last_position[2:0];
-  assign allocate_spec = issue_spec;
+  assign allocate_speculative = issue_speculative;
 
   // TAGS
-  // Stream reads leave a few tags to the index. Otherwise a burst of stream
-  // reads holds back the index, and with it the lengths the expander needs.
+  // Stream reads leave a few tags to the index, so that a burst of stream
+  // reads cannot hold back the lengths the expander needs next.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head <= '0;
@@ -394,20 +398,20 @@ module tce_exp_ctrl
     if (accept) begin
       stream_started <= 1'b0;
       stream_done <= 1'b0;
-      spec_pending <= 1'b0;
-      spec_issued <= 1'b0;
+      speculative_pending <= 1'b0;
+      speculative_issued <= 1'b0;
     end else begin
       if (age == 3'd2) begin
-        spec_pending <= lookup_hit && !malformed;
-      end else if (issue_spec || entry_known || use_final || stop_index) begin
-        spec_pending <= 1'b0;
+        speculative_pending <= lookup_hit && !malformed;
+      end else if (issue_speculative || entry_known || use_final || stop_index) begin
+        speculative_pending <= 1'b0;
       end
-      if (issue_spec) begin
-        spec_issued <= 1'b1;
+      if (issue_speculative) begin
+        speculative_issued <= 1'b1;
       end
       if (!stream_started && entry_known) begin
         stream_started <= 1'b1;
-        stream_next <= (spec_issued && !first_mismatch) ? spec_next : first_beat;
+        stream_next <= (speculative_issued && !first_mismatch) ? speculative_next : first_beat;
       end
       if (issue_stream) begin
         stream_next <= stream_last + 26'd1;
@@ -420,7 +424,7 @@ module tce_exp_ctrl
   end
 
   assign command_end = active_valid && age >= 3'd2
-                       && (malformed || (index_done && stream_done && !spec_pending));
+                       && (malformed || (index_done && stream_done && !speculative_pending));
 
   // READ ID MODE
   always_ff @(posedge clk) begin

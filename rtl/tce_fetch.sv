@@ -93,7 +93,7 @@ module tce_fetch
   logic                 allocate_last_read;
   logic [2:0]           allocate_low;
   logic [2:0]           allocate_high;
-  logic                 allocate_spec;
+  logic                 allocate_speculative;
   logic                 tag_free;
   logic                 tag_free_index;
 
@@ -161,7 +161,7 @@ module tce_fetch
     .allocate_last_read  (allocate_last_read),
     .allocate_low        (allocate_low),
     .allocate_high       (allocate_high),
-    .allocate_spec       (allocate_spec),
+    .allocate_speculative       (allocate_speculative),
     .tag_free            (tag_free),
     .tag_free_index      (tag_free_index),
     .active_valid        (active_valid),
@@ -277,7 +277,7 @@ module tce_fetch
     .allocate_tag   (allocate_tag),
     .allocate_len   (allocate_len),
     .allocate_info  ({allocate_index, allocate_toggle, allocate_first_read, allocate_last_read,
-                      allocate_low, allocate_high, allocate_spec}),
+                      allocate_low, allocate_high, allocate_speculative}),
     .beat_valid     (arrived_valid),
     .beat_ready     (arrived_ready),
     .beat_id        (arrived_id[TAG_BITS-1:0]),
@@ -316,7 +316,7 @@ module tce_fetch
     .beat_last_read    (released_info[7]),
     .beat_low          (released_info[6:4]),
     .beat_high         (released_info[3:1]),
-    .beat_spec         (released_info[0]),
+    .beat_speculative         (released_info[0]),
     .active_valid      (active_valid),
     .active_toggle     (active_toggle),
     .active_id         (active_id),

@@ -20,7 +20,7 @@ module tce_rd_sort
   input  logic                 beat_last_read,
   input  logic [2:0]           beat_low,
   input  logic [2:0]           beat_high,
-  input  logic                 beat_spec,
+  input  logic                 beat_speculative,
 
   // ACTIVE COMMAND
   input  logic                 active_valid,
@@ -111,23 +111,31 @@ module tce_rd_sort
   logic                 a_last_read;
   logic [2:0]           a_low;
   logic [2:0]           a_high;
-  logic                 a_spec;
+  logic                 a_speculative;
   logic [6:0]           a_length [8];
   logic [7:0]           a_ok;
   logic [31:0]          carry;                    // last entry of the previous index beat
-  logic [31:0]          difference [8];
   logic [7:0]           length_ok;
   logic                 a_load;
   logic                 b_go;
 
+  // The length is the low seven bits of the difference. The upper bits must
+  // agree exactly, or differ by the borrow, which avoids a 32-bit subtract.
+  logic [31:0] previous [8];
+  logic [7:0]  low_difference [8];
+  logic [24:0] next_upper [8];
+
   always_comb begin
-    difference[0] = beat_data[31:0] - carry;
+    previous[0] = carry;
     for (int i = 1; i < 8; i++) begin
-      difference[i] = beat_data[32*i +: 32] - beat_data[32*(i-1) +: 32];
+      previous[i] = beat_data[32*(i-1) +: 32];
     end
     for (int i = 0; i < 8; i++) begin
-      length_ok[i] = difference[i][31:7] == 25'd0 && difference[i][6:0] >= SHORTEST
-                     && difference[i][6:0] <= LONGEST;
+      low_difference[i] = {1'b0, beat_data[32*i +: 7]} - {1'b0, previous[i][6:0]};
+      next_upper[i] = previous[i][31:7] + 25'd1;
+      length_ok[i] = (low_difference[i][7] ? beat_data[32*i+7 +: 25] == next_upper[i]
+                                            : beat_data[32*i+7 +: 25] == previous[i][31:7])
+                     && low_difference[i][6:0] >= SHORTEST && low_difference[i][6:0] <= LONGEST;
     end
   end
 
@@ -156,10 +164,10 @@ module tce_rd_sort
       a_last_read <= beat_last_read;
       a_low <= beat_low;
       a_high <= beat_high;
-      a_spec <= beat_spec;
+      a_speculative <= beat_speculative;
       a_ok <= length_ok;
       for (int i = 0; i < 8; i++) begin
-        a_length[i] <= difference[i][6:0];
+        a_length[i] <= low_difference[i][6:0];
       end
       if (beat_index) begin
         carry <= beat_data[255:224];
@@ -312,7 +320,7 @@ module tce_rd_sort
   logic stream_bus;
 
   assign stream_drop = seen_stream_stop || seen_final_empty
-                       || (a_spec && (!seen_first_known || seen_mismatch))
+                       || (a_speculative && (!seen_first_known || seen_mismatch))
                        || (seen_final_known && later_than(next_beat, final_beat));
   assign deliver = !a_index && !stream_drop;
   assign deliver_last = seen_final_known && next_beat == final_beat;
@@ -375,10 +383,9 @@ module tce_rd_sort
   logic [COUNT_BITS:0] fifo_taken;
   logic [COUNT_BITS:0] room;
   logic [3:0]  generate_count;
-  logic        push_alloc;
   logic        start_generator;
 
-  assign fifo_taken = {1'b0, fifo_count} + {1'b0, reserved} + (push_alloc ? (COUNT_BITS + 1)'(push_count) : '0);
+  assign fifo_taken = {1'b0, fifo_count} + {1'b0, reserved};
   assign room = FIFO_DEPTH - fifo_taken;
 
   always_comb begin
@@ -407,32 +414,25 @@ module tce_rd_sort
     end
   end
 
-  // LENGTH PUSH REGISTER
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      push_count <= 4'd0;
-      push_alloc <= 1'b0;
-      reserve_release <= 4'd0;
-    end else begin
-      reserve_release <= (b_go && a_index) ? give : 4'd0;
-      if (b_go && a_index && pushed != 4'd0) begin
-        push_count <= pushed;
-        push_low <= start_position[2:0];
-        push_alloc <= 1'b0;
-        for (int i = 0; i < 8; i++) begin
-          push_lengths[7*i +: 7] <= a_length[i];
-        end
-      end else if (generator_busy) begin
-        push_count <= generate_count;
-        push_low <= 3'd0;
-        push_alloc <= 1'b1;
-        push_lengths <= {8{5'd0, generator_code}};
-      end else begin
-        push_count <= 4'd0;
-        push_alloc <= 1'b0;
-      end
+  // LENGTH WRITES
+  // The FIFO counts a write at the edge that ends the cycle it is offered,
+  // the same edge at which the reservation it used is returned.
+  always_comb begin
+    push_count = 4'd0;
+    push_low = start_position[2:0];
+    for (int i = 0; i < 8; i++) begin
+      push_lengths[7*i +: 7] = a_length[i];
+    end
+    if (b_go && a_index && pushed != 4'd0) begin
+      push_count = pushed;
+    end else if (generator_busy) begin
+      push_count = generate_count;
+      push_low = 3'd0;
+      push_lengths = {8{5'd0, generator_code}};
     end
   end
+
+  assign reserve_release = (b_go && a_index) ? give : 4'd0;
 
   // HEADER CACHE INSTALLS
   assign install_valid = b_go && a_index && index_good;
@@ -523,6 +523,6 @@ module tce_rd_sort
   assign eb_last = eb_slot_last[0];
 
   assign ec_space = command_fill != 2'd2;
-  assign busy = a_valid || beat_fill != 2'd0 || command_fill != 2'd0 || generator_busy || push_count != 4'd0;
+  assign busy = a_valid || beat_fill != 2'd0 || command_fill != 2'd0 || generator_busy;
 
 endmodule
