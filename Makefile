@@ -150,7 +150,7 @@ test-model-tests:
 	python3 -m pytest -q model tests
 
 test-bench:
-	signoff run signoff/tce.toml --only lock,design,bench
+	signoff run signoff/tce.toml --only lock,design,bench,mutants
 
 test-flow: place
 
