@@ -86,12 +86,13 @@ place: $(PLACED).def $(PLACED).v
 # The placed netlist is proved against the RTL in functional mode, with scan_en held at 0.
 equiv: $(PLACED).v
 	@mkdir -p $(LOGS)
-	$(EQUIV_RUN) $(B)/equiv $(PLACED).v $(B)/synth_stages $(RTL_FILES) > $(LOGS)/equiv.log 2>&1
+	$(EQUIV_RUN) $(B)/equiv $(PLACED).v $(B)/synth_stages $(RTL_FILES) > $(LOGS)/equiv.log 2>&1 \
+	  || { grep -v 'is at work' $(LOGS)/equiv.log | tail -n 6; exit 1; }
 
 # EARLY SIGN-OFF
 early: $(PLACED).def
 	@mkdir -p $(LOGS)
-	signoff run $(CONFIG) --early $(PLACED).def > $(LOGS)/early.log 2>&1
+	signoff run $(CONFIG) --early $(PLACED).def > $(LOGS)/early.log 2>&1 || { tail -n 12 $(LOGS)/early.log; exit 1; }
 
 # SIMULATION
 # RUN picks one entry of the bench's plusargs, for example RUN=+test=workload.
@@ -132,6 +133,7 @@ model:
 # TESTS
 # Every step runs even after an earlier one failed, and the summary counts them.
 TEST_STEPS = model-tests bench flow equivalence early-signoff layout-check
+.PHONY: $(addprefix test-,$(TEST_STEPS))
 
 test:
 	@mkdir -p build/test
