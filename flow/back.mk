@@ -2,15 +2,17 @@ export SHIFT_SDC := constraints/shift.sdc
 export FAST_LIBS = $(subst _SS_,_FF_,$(SLOW_LIBS))
 
 # CLOCK TREES
+export PORT_BUFFER = BUFx2_ASAP7_75t_R
 export CTS_WIRE_LAYER = M5
 export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
 export CTS_CLUSTER_SIZE = 24
 export CTS_CLUSTER_DIAMETER = 40
-export SRAM_CLOCK_EARLY_PS = 40
+export SRAM_CLOCK_EARLY_PS = 20
 export SRAM_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
 export SRAM_CLOCK_BUFFER_PS = 30
-export SRAM_CLOCK_WINDOW_PS = 25
+export SRAM_CLOCK_WINDOW_PS = 15
+export SRAM_CLOCK_TRIES = 3
 export REG_CLK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 export REG_CLK_ALIGN_PS = 8
 
@@ -49,7 +51,7 @@ final: $(VIEWS)
 
 # CLOCK TREES
 $(B)/7_cts.odb: $(PLACED).odb FORCE
-	$(call stage,$@,$< $(BACK_COMMON) flow/cts.tcl,$(call settings,CTS_% SRAM_% REG_CLK_% SETUP_% HOLD_%),\
+	$(call stage,$@,$< $(BACK_COMMON) flow/cts.tcl,$(call settings,PORT_% CTS_% SRAM_% REG_CLK_% SETUP_% HOLD_%),\
 	  $(PNR_RUN) flow/cts.tcl > $(LOGS)/7_cts.log 2>&1)
 
 # GLOBAL ROUTE
@@ -89,6 +91,6 @@ $(FINAL)_%.lib: $(FINAL).odb FORCE
 
 # PICTURE
 $(FINAL).png: $(FINAL).def FORCE
-	$(call stage,$@,$< flow/picture.tcl,$(PICTURE_PIXELS),\
+	$(call stage,$@,$< flow/layout_picture.tcl,$(PICTURE_PIXELS),\
 	  PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_PIXELS=$(PICTURE_PIXELS) QT_QPA_PLATFORM=offscreen \
-	    openroad -no_init -exit flow/picture.tcl > $(LOGS)/11_picture.log 2>&1)
+	    openroad -no_init -exit flow/layout_picture.tcl > $(LOGS)/11_picture.log 2>&1)

@@ -9,6 +9,12 @@ set dbu [$block getDbUnitsPerMicron]
 set reports $::env(REV_DIR)/reports
 file mkdir $reports
 
+# PORT BUFFERS
+# Sign-off wants a buffer between every switching port and the logic behind it. Ports whose register
+# also feeds logic inside, or whose input reaches gates, have none from synthesis or placement.
+buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
+detailed_placement
+
 # SRAM CLOCK PINS
 # The tree builder would put the SRAMs on a macro tree of their own, clocked well ahead of the flops.
 # Their clock pins come off here and go back on the register tree once it stands.
@@ -29,23 +35,17 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # SRAMS ON THE REGISTER TREE
-# Each SRAM gets a buffer of its own, tapped from the tree net below its own clock root that runs early
-# by about SRAM_CLOCK_EARLY_PS and passes nearest. The buffer sits at the tap, so that the long wire to
-# the SRAM loads the buffer and not the tree. The early clock covers most of the hold at the SRAM inputs
-# and lengthens the read stage, at the cost of setup on the short paths into the SRAM.
-set flop_latency [mean [lmap pin [register_clock_pins clk] {clock_latency $pin slow}]]
-set target [expr {$flop_latency - $::env(SRAM_CLOCK_EARLY_PS) - $::env(SRAM_CLOCK_BUFFER_PS)}]
-set window $::env(SRAM_CLOCK_WINDOW_PS)
-dict for {name root} $sram_roots {
-  set sram [$block findInst $name]
-  set clock_pin [$sram findITerm clk]
-  lassign [$clock_pin getAvgXY] found pin_x pin_y
-
-  # Nets of the subtree, through buffers only, so that a gated root stays gated.
-  set best [$block findNet $root]
-  set best_cost inf
-  set tap [list $pin_x $pin_y]
-  set queue [list $best]
+# Each SRAM gets a buffer of its own at a tap on the tree net, below its own clock root, that passes
+# nearest among those early enough. The buffer sits at the tap, so that the long wire to the SRAM loads
+# the buffer and not the tree. A tap that leaves the SRAM less than SRAM_CLOCK_EARLY_PS ahead of the
+# flops is taken back, and the next try looks one level further up. Latencies are those of the fast
+# corner, where hold binds: the wire to the SRAM does not scale with the cells, so the SRAM runs about
+# twice as far ahead at the slow corner. The early clock covers most of the hold at the SRAM inputs and
+# lengthens the read stage, at the cost of setup on the paths into the SRAM.
+proc subtree_taps {block root pin_x pin_y} {
+  set dbu [$block getDbUnitsPerMicron]
+  set taps {}
+  set queue [list [$block findNet $root]]
   while {[llength $queue]} {
     set queue [lassign $queue net]
     set driver ""
@@ -55,36 +55,99 @@ dict for {name root} $sram_roots {
       if {[$iterm isOutputSignal]} {
         set driver $iterm
       } elseif {[get_property [lindex [get_lib_cells */[[$inst getMaster] getName]] 0] is_buffer]} {
+        # Only buffers are followed, so that a gated root stays gated.
         lappend queue [[$inst findITerm Y] getNet]
       }
       lassign [$iterm getAvgXY] found x y
       set gap [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
       if {$gap < $distance} {
         set distance $gap
-        set nearest [list $x $y]
+        set nearest [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
       }
     }
-    if {$driver eq ""} {
-      continue
-    }
-    set latency [clock_latency [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] slow]
-    if {$latency eq ""} {
-      continue
-    }
-    set miss [expr {abs($latency - $target)}]
-    set cost [expr {$miss <= $window ? $distance : 1e6 + $miss}]
-    if {$cost < $best_cost} {
-      set best $net
-      set best_cost $cost
-      set tap $nearest
+    if {$driver ne ""} {
+      set latency [clock_latency [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] fast]
+      if {$latency ne ""} {
+        lappend taps [list $net $latency $distance $nearest]
+      }
     }
   }
-  $clock_pin connect $best
-  insert_buffer -load_pins [list $name/clk] -buffer_cell $::env(SRAM_CLOCK_BUFFER) \
-    -location [lmap value $tap {expr {$value / double($dbu)}}] -buffer_name ${name}_clock -net_name ${name}_clock
-  puts [format "%-24s from %s" $name [$best getName]]
+  return $taps
 }
-estimate_parasitics -placement
+
+proc hang_sram {block name tap} {
+  lassign $tap net latency distance location
+  [[$block findInst $name] findITerm clk] connect $net
+  set buffer [insert_buffer -load_pins [list $name/clk] -buffer_cell $::env(SRAM_CLOCK_BUFFER) \
+    -location $location -buffer_name ${name}_clock -net_name ${name}_clock]
+  estimate_parasitics -placement
+  return [$block findInst [get_full_name $buffer]]
+}
+
+proc unhang_sram {block name buffer} {
+  set clock_pin [[$block findInst $name] findITerm clk]
+  set net [$clock_pin getNet]
+  $clock_pin disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+}
+
+# All taps are measured before the first SRAM buffer goes in, so that no SRAM hangs on another's buffer.
+set taps_of {}
+dict for {name root} $sram_roots {
+  lassign [[[$block findInst $name] findITerm clk] getAvgXY] found pin_x pin_y
+  dict set taps_of $name [subtree_taps $block $root $pin_x $pin_y]
+}
+
+set flop_latency [mean [lmap pin [register_clock_pins clk] {clock_latency $pin fast}]]
+set goal [expr {$flop_latency - $::env(SRAM_CLOCK_EARLY_PS)}]
+set window $::env(SRAM_CLOCK_WINDOW_PS)
+dict for {name root} $sram_roots {
+  set taps [dict get $taps_of $name]
+  set limit [expr {$goal - $::env(SRAM_CLOCK_BUFFER_PS) + $window}]
+  set best ""
+  set best_reached inf
+  set buffer ""
+  for {set try 1} {$try <= $::env(SRAM_CLOCK_TRIES)} {incr try} {
+    set ready {}
+    foreach tap $taps {
+      if {[lindex $tap 1] < $limit} {
+        lappend ready $tap
+      }
+    }
+    if {![llength $ready]} {
+      if {$try > 1} {
+        break
+      }
+      set ready [lrange [lsort -real -index 1 $taps] 0 0]
+    }
+
+    # The nearest tap of the latest level below the limit.
+    set level [tcl::mathfunc::max {*}[lmap tap $ready {lindex $tap 1}]]
+    set tap [lindex [lsort -real -index 2 [lmap tap $ready {
+      expr {[lindex $tap 1] > $level - $window ? $tap : [continue]}
+    }]] 0]
+    if {$buffer ne ""} {
+      unhang_sram $block $name $buffer
+    }
+    set buffer [hang_sram $block $name $tap]
+    set reached [clock_latency [get_pins $name/clk] fast]
+    puts [format "%-40s try %d from %-28s %6.1f ps to the flops" $name $try [[lindex $tap 0] getName] \
+      [expr {$reached - $flop_latency}]]
+    if {$reached < $best_reached} {
+      set best $tap
+      set best_reached $reached
+    }
+    if {$reached <= $goal + $window / 2.0} {
+      break
+    }
+    set limit [lindex $tap 1]
+  }
+  if {$tap ne $best} {
+    unhang_sram $block $name $buffer
+    hang_sram $block $name $best
+  }
+}
 
 # REGISTER CLOCK ALIGNMENT
 # reg_clk has a shallow tree of its own. Buffers between its port and its root delay it until the
