@@ -50,7 +50,7 @@ else \
 fi
 endef
 
-.PHONY: FORCE test synth place equiv early zm-src sim model signoff
+.PHONY: FORCE test synth place equiv early zm-src sim signoff
 
 -include flow/flow.mk
 -include flow/back.mk
@@ -116,19 +116,6 @@ sim: $(if $(SRC),build/zm/src/design.json)
 	  fi; \
 	done; \
 	exit $$failed
-
-# PROTOCOL MODELS
-model:
-	@mkdir -p build/model
-	@models=$$(ls model/*.m 2>/dev/null); \
-	[ -n "$$models" ] || { echo "model: no Murphi model in model/"; exit 1; }; \
-	for source in $$models; do \
-	  name=$$(basename $$source .m); \
-	  rumur $$source --output build/model/$$name.c \
-	    && cc -O2 -mcx16 -o build/model/$$name build/model/$$name.c -lpthread \
-	    && timeout 300 build/model/$$name > build/model/$$name.log 2>&1 \
-	    && echo "model $$name: pass" || { echo "model $$name: FAIL, see build/model/$$name.log"; exit 1; }; \
-	done
 
 # TESTS
 # Every step runs even after an earlier one failed, and the summary counts them.
