@@ -14,6 +14,7 @@ foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
 }
 
 # GLOBAL ROUTE
+# Without -allow_congestion the router stops on overflow, so that detailed routing never starts on it.
 global_route -congestion_report_file $reports/8_grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_slacks $reports/8_grt_timing.txt routed
