@@ -188,3 +188,73 @@ All macros are single-port, with registered reads: data appears after the
 rising edge that samples a read. Each is behind a wrapper with a model of its
 own (``tb/models/``), because the kit ships none for fakeram7_64x256 and its
 other models OR the write data into the array.
+
+Sizing
+------
+
+The plan counted about 46,000 cells for the base and 50,000 with the drop. The
+first full synthesis of the base (commit 822e89e, slow-corner libraries, 941 ps)
+gave 73,027 cells, 17,538 of them registers, and 10,646 um2 of standard cells.
+The largest modules were the funnel (7,007 cells), the expander window (6,959),
+the length FIFO (6,757), the read sorter (5,281), the eight expander lanes
+(4,970), the staging FIFO (4,514), the reorder buffer's control (4,228) and the
+four 256-bit skid buffers (3,911). These are 256-bit datapaths and their pipeline
+registers, which the plan's estimate did not carry.
+
+``READ_TAGS`` moves the count little in this RTL. The same commit gave 70,869
+cells at 16 tags, 71,909 at 24 and 73,027 at 32, so the whole allowed range
+changes the size by 3% while it halves the read bandwidth at 200 ns. We keep
+32 tags, and the outline follows the real netlist (see Floorplan). The cell
+ceiling of the specification (92,000, with 1.5 times that allowed in the
+synthesized netlist) is met.
+
+Floorplan
+---------
+
+The outline is fixed by the drop's scan-inserted netlist at 48% utilization,
+where utilization is standard-cell area over the core less the macros and the
+keep-out. The numbers live in ``flow/config.mk`` and ``scripts/floorplan.py``
+derives the rest.
+
+==================================== ===========================================
+Item                                 Value
+==================================== ===========================================
+drop scan netlist, standard cells    13,170 um2 (80,321 cells)
+free area at 48%                     27,438 um2
+macros                               8,977 um2 (ten macros)
+keep-out                             20 x 20 um, rounded out to the row grid
+core                                 218.754 x 168.210 um (36,797 um2), 1.30:1
+die                                  223.074 x 172.530 um
+==================================== ===========================================
+
+* The keep-out at the northeast corner is a hard placement blockage and a
+  routing obstruction on M1 to M7. Power straps on M8 and M9 cross it.
+* The compress path runs west to east along the south half. DMA inputs enter on
+  the west edge, and the staging pair sits in the southeast corner next to the
+  AXI write pins.
+* The expand path runs east to west along the north half. The reorder-buffer
+  pair sits against the north edge with a 12 um channel to the keep-out, and the
+  header-line pair and its four tags sit at the west end next to the expand
+  command pins.
+* Each 256-bit memory is a pair of macros back to back, the west one unmirrored
+  and the east one mirrored, so that their pins face outward.
+* The gap between the reorder-buffer and staging pairs carries only
+  through-routing and has a placement blockage. A 16 um strip east of the
+  staging pair leaves room for the write-channel registers.
+* Pins sit on M4 and M6 alternately on the west and east edges, and on M5 and
+  M7 on the south edge, in the bit order of the port registers. No pin is on
+  the north edge.
+* The power grid has rails on M1 and M2, narrow M7 straps every 5.4 um per net
+  that collect the rails, and the main mesh on M8 and M9. The M7 straps are
+  needed because M8 runs along the rails and cannot reach them through a single
+  via stack.
+
+Scan
+----
+
+Every flop but the four synchronizer flops and the port valid and ready flops
+with asynchronous reset is swapped for its scan twin after the floorplan. The
+chains are stitched by location after global placement: chains 0 to 14 hold the
+``clk`` flops and chain 15 the ``reg_clk`` flops, so no chain crosses a domain.
+The ASAP7 scan flop has only an inverted output, so a chain inverts at every
+stage, and the shift check derives each chain's polarity from the netlist.
