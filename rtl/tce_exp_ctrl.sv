@@ -69,6 +69,8 @@ module tce_exp_ctrl
   input  logic [25:0]            first_beat,
   input  logic                   first_mismatch,
   input  logic [25:0]            known_beat,
+  input  logic                   checkpoint,
+  input  logic [COUNT_BITS:0]    pushed_total,
   input  logic                   final_known,
   input  logic [25:0]            final_beat,
   input  logic                   final_empty,
@@ -86,7 +88,9 @@ module tce_exp_ctrl
   localparam logic [COUNT_BITS:0] FIFO_DEPTH = (COUNT_BITS + 1)'(LEN_FIFO_DEPTH);
   localparam logic [COUNT_BITS:0] START_ROOM = (COUNT_BITS + 1)'(127);  // lengths of the first two index reads
   localparam int INDEX_TAGS = 6;       // tags that stream reads leave to the index
-  localparam int STREAM_AHEAD = 176;   // blocks of stream read ahead of the expander
+  localparam int STREAM_AHEAD = 240;   // blocks of stream read ahead of the expander
+  localparam int LEAD_START = 32;      // the same for a command's first stream reads
+  localparam int INDEX_AHEAD = 256;    // lengths reserved for index reads in flight
 
   function automatic logic not_before(input logic [25:0] later, input logic [25:0] earlier);
     logic [25:0] difference;
@@ -212,6 +216,8 @@ module tce_exp_ctrl
   logic        whole_last_read;
   logic [6:0]  whole_entries;
   logic        whole_fits;
+  logic [COUNT_BITS:0] fifo_room;
+  logic [COUNT_BITS:0] index_room;
   logic [COUNT_BITS:0] room;
   logic [COUNT_BITS:0] fit_beats;
   logic [6:0]  index_entries;
@@ -227,7 +233,9 @@ module tce_exp_ctrl
   assign whole_last_read = index_remaining <= {14'd0, index_to_chunk_end};
   assign whole_entries = whole_last_read ? index_remaining[6:0] : index_to_chunk_end;
   assign fifo_used = {1'b0, fifo_count} + {1'b0, reserved};
-  assign room = FIFO_DEPTH - fifo_used;
+  assign fifo_room = FIFO_DEPTH - fifo_used;
+  assign index_room = (COUNT_BITS + 1)'(INDEX_AHEAD) - {1'b0, reserved};
+  assign room = index_room < fifo_room ? index_room : fifo_room;
   assign whole_fits = (COUNT_BITS + 1)'(whole_entries - {6'd0, index_first}) <= room;
   assign fit_beats = room + (COUNT_BITS + 1)'(index_position) + (COUNT_BITS + 1)'(index_first);
 
@@ -265,17 +273,76 @@ module tce_exp_ctrl
   // STREAM LEAD
   // The expander takes at most a block a cycle, so stream data read more than
   // a round trip ahead only waits in the NoC, where it holds back the index
-  // beats behind it. The lead is counted from below as the lengths in the FIFO
-  // less seven for every beat not yet read, so the bound sits under 212.
-  logic [25:0]         known_limit;
-  logic [25:0]         unread_beats;
-  logic [COUNT_BITS:0] unread_bound;
-  logic [COUNT_BITS:0] ahead;
+  // beats behind it. The lead is the lengths in the FIFO less those of the
+  // active command whose stream is not read yet. Marks of the known beat and
+  // the lengths pushed up to it tell when the stream reads pass them, and a
+  // mark that finds both places taken replaces the newer one.
+  logic                  mark_older;
+  logic                  mark_newer;
+  logic [25:0]           mark_beat [2];
+  logic [COUNT_BITS:0]   mark_total [2];
+  logic [COUNT_BITS:0]   covered_total;
+  logic                  mark_passed;
+  logic                  mark_new;
+  logic [COUNT_BITS:0]   uncovered;
+  logic [COUNT_BITS:0]   lead;
 
-  assign known_limit = use_final ? final_beat : known_beat;
-  assign unread_beats = not_before(known_limit, stream_next) ? known_limit - stream_next + 26'd1 : 26'd0;
-  assign unread_bound = unread_beats[25:7] != '0 ? '1 : (COUNT_BITS + 1)'({unread_beats[6:0], 3'b000} - {3'b000, unread_beats[6:0]});
-  assign ahead = unread_bound >= (COUNT_BITS + 1)'(fifo_count) ? '0 : (COUNT_BITS + 1)'(fifo_count) - unread_bound;
+  assign mark_passed = mark_older && stream_started && not_before(stream_next - 26'd1, mark_beat[0]);
+  assign mark_new = checkpoint && feedback_ok;
+  assign uncovered = feedback_ok ? pushed_total - covered_total : '0;
+  assign lead = uncovered >= (COUNT_BITS + 1)'(fifo_count) ? '0 : (COUNT_BITS + 1)'(fifo_count) - uncovered;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || accept) begin
+      mark_older <= 1'b0;
+      mark_newer <= 1'b0;
+      covered_total <= '0;
+    end else if (stream_done) begin
+      mark_older <= 1'b0;
+      mark_newer <= 1'b0;
+      covered_total <= pushed_total;
+    end else begin
+      if (mark_passed) begin
+        covered_total <= mark_total[0];
+      end
+      if (mark_new) begin
+        if (mark_older && mark_newer && !mark_passed) begin
+          mark_beat[1] <= known_beat;
+          mark_total[1] <= pushed_total;
+        end else if (mark_older && (mark_newer || !mark_passed)) begin
+          mark_beat[0] <= mark_passed ? mark_beat[1] : mark_beat[0];
+          mark_total[0] <= mark_passed ? mark_total[1] : mark_total[0];
+          mark_beat[1] <= known_beat;
+          mark_total[1] <= pushed_total;
+          mark_newer <= 1'b1;
+        end else begin
+          mark_beat[0] <= known_beat;
+          mark_total[0] <= pushed_total;
+          mark_older <= 1'b1;
+          mark_newer <= 1'b0;
+        end
+      end else if (mark_passed) begin
+        mark_beat[0] <= mark_beat[1];
+        mark_total[0] <= mark_total[1];
+        mark_older <= mark_newer;
+        mark_newer <= 1'b0;
+      end
+    end
+  end
+
+  // The allowed lead starts small for every command and grows by a block a
+  // cycle, the expander's own rate, from the command's first stream read. The first stream reads of a long command
+  // then come back spread out instead of all at once, which would hold the
+  // next index reads back by as long as the expander takes to drain them.
+  logic [COUNT_BITS:0] lead_limit;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || accept) begin
+      lead_limit <= (COUNT_BITS + 1)'(LEAD_START);
+    end else if (stream_started && lead_limit != (COUNT_BITS + 1)'(STREAM_AHEAD)) begin
+      lead_limit <= lead_limit + 1'b1;
+    end
+  end
 
   assign speculative_ready = speculative_pending && age == 3'd4 && !first_two && !entry_known && !use_final
                       && !stop_index;
@@ -305,7 +372,7 @@ module tce_exp_ctrl
                        && (first_two || !speculative_pending);
   assign issue_stream = can_request && !speculative_ready && !issue_index && !first_two && stream_ready
                         && stream_tags < (TAG_BITS + 1)'(READ_TAGS - INDEX_TAGS)
-                        && ahead < (COUNT_BITS + 1)'(STREAM_AHEAD);
+                        && lead < lead_limit;
   assign issue = issue_speculative || issue_index || issue_stream;
 
   assign stream_offset = issue_speculative ? lookup_entry[31:6] : stream_next;

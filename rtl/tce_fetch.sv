@@ -114,6 +114,8 @@ module tce_fetch
   logic [25:0] first_beat;
   logic        first_mismatch;
   logic [25:0] known_beat;
+  logic        checkpoint;
+  logic [COUNT_BITS:0] pushed_total;
   logic        final_known;
   logic [25:0] final_beat;
   logic        final_empty;
@@ -178,6 +180,8 @@ module tce_fetch
     .first_beat          (first_beat),
     .first_mismatch      (first_mismatch),
     .known_beat          (known_beat),
+    .checkpoint          (checkpoint),
+    .pushed_total        (pushed_total),
     .final_known         (final_known),
     .final_beat          (final_beat),
     .final_empty         (final_empty),
@@ -265,6 +269,7 @@ module tce_fetch
   logic [2:0]           released_number;
   logic [2:0]           released_len;
   logic [INFO_BITS-1:0] released_info;
+  logic                 released_stale;
   logic                 reorder_busy;
 
   tce_rob #(
@@ -273,6 +278,7 @@ module tce_fetch
     .clk            (clk),
     .rst_n          (rst_n),
     .per_tag        (id_per_tag_active),
+    .cache_clear    (cache_clear_reg || cache_clear_cmp),
     .allocate_valid (allocate_valid),
     .allocate_tag   (allocate_tag),
     .allocate_len   (allocate_len),
@@ -290,6 +296,7 @@ module tce_fetch
     .release_number (released_number),
     .release_len    (released_len),
     .release_info   (released_info),
+    .release_stale  (released_stale),
     .tag_free       (tag_free),
     .tag_free_index (tag_free_index),
     .busy           (reorder_busy)
@@ -316,7 +323,9 @@ module tce_fetch
     .beat_last_read    (released_info[7]),
     .beat_low          (released_info[6:4]),
     .beat_high         (released_info[3:1]),
-    .beat_speculative         (released_info[0]),
+    .beat_speculative  (released_info[0]),
+    .beat_stale        (released_stale),
+    .cache_clear       (cache_clear_reg || cache_clear_cmp),
     .active_valid      (active_valid),
     .active_toggle     (active_toggle),
     .active_id         (active_id),
@@ -332,6 +341,8 @@ module tce_fetch
     .first_beat        (first_beat),
     .first_mismatch    (first_mismatch),
     .known_beat        (known_beat),
+    .checkpoint        (checkpoint),
+    .pushed_total      (pushed_total),
     .final_known       (final_known),
     .final_beat        (final_beat),
     .final_empty       (final_empty),

@@ -21,6 +21,8 @@ module tce_rd_sort
   input  logic [2:0]           beat_low,
   input  logic [2:0]           beat_high,
   input  logic                 beat_speculative,
+  input  logic                 beat_stale,
+  input  logic                 cache_clear,
 
   // ACTIVE COMMAND
   input  logic                 active_valid,
@@ -40,6 +42,8 @@ module tce_rd_sort
   output logic [25:0]          first_beat,
   output logic                 first_mismatch,
   output logic [25:0]          known_beat,
+  output logic                 checkpoint,         // known_beat and pushed_total moved on
+  output logic [COUNT_BITS:0]  pushed_total,       // lengths of the command so far, modulo
   output logic                 final_known,
   output logic [25:0]          final_beat,
   output logic                 final_empty,
@@ -112,6 +116,7 @@ module tce_rd_sort
   logic [2:0]           a_low;
   logic [2:0]           a_high;
   logic                 a_speculative;
+  logic                 a_stale;
   logic [6:0]           a_length [8];
   logic [7:0]           a_ok;
   logic [31:0]          carry;                    // last entry of the previous index beat
@@ -165,6 +170,7 @@ module tce_rd_sort
       a_low <= beat_low;
       a_high <= beat_high;
       a_speculative <= beat_speculative;
+      a_stale <= beat_stale || cache_clear;
       a_ok <= length_ok;
       for (int i = 0; i < 8; i++) begin
         a_length[i] <= low_difference[i][6:0];
@@ -172,6 +178,8 @@ module tce_rd_sort
       if (beat_index) begin
         carry <= beat_data[255:224];
       end
+    end else if (cache_clear) begin
+      a_stale <= 1'b1;
     end
   end
 
@@ -339,9 +347,11 @@ module tce_rd_sort
       stream_stop <= 1'b0;
       lengths_seen <= 1'b0;
       remaining <= 20'd0;
+      checkpoint <= 1'b0;
     end else if (b_go) begin
       current_valid <= 1'b1;
       current_toggle <= a_toggle;
+      checkpoint <= index_good;
       if (a_index) begin
         remaining <= index_error ? 20'd0 : seen_remaining - {16'd0, pushed};
         lengths_seen <= seen_lengths || pushed != 4'd0;
@@ -356,12 +366,15 @@ module tce_rd_sort
         index_stop <= 1'b1;
         stream_stop <= 1'b1;
       end
+    end else begin
+      checkpoint <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (b_go) begin
       if (a_index) begin
+        pushed_total <= (new_command ? '0 : pushed_total) + (COUNT_BITS + 1)'(pushed);
         index_line <= seen_index_line + 27'd1;
         if (first_seen) begin
           first_beat <= first_entry[31:6];
@@ -435,7 +448,7 @@ module tce_rd_sort
   assign reserve_release = (b_go && a_index) ? give : 4'd0;
 
   // HEADER CACHE INSTALLS
-  assign install_valid = b_go && a_index && index_good;
+  assign install_valid = b_go && a_index && index_good && !a_stale;
   assign install_sticky = opening && mismatch_now;
   assign install_line = seen_index_line;
   assign install_data = a_data;

@@ -7,6 +7,7 @@ module tce_rob
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic                 per_tag,
+  input  logic                 cache_clear,      // header cache cleared this cycle
 
   // TAG TABLE
   input  logic                 allocate_valid,
@@ -29,6 +30,7 @@ module tce_rob
   output logic [2:0]           release_number,
   output logic [2:0]           release_len,
   output logic [INFO_BITS-1:0] release_info,
+  output logic                 release_stale,    // read issued before a cache clear
   output logic                 tag_free,
   output logic                 tag_free_index,
 
@@ -43,6 +45,23 @@ module tce_rob
     if (allocate_valid) begin
       tag_len[allocate_tag] <= allocate_len;
       tag_info[allocate_tag] <= allocate_info;
+    end
+  end
+
+  // READS FROM BEFORE A CACHE CLEAR
+  // Index lines of these reads may be older than the clear, so they are
+  // never installed, wherever the beats are held when the clear comes.
+  logic [READ_TAGS-1:0] tag_stale;
+
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < READ_TAGS; t++) begin
+      if (!rst_n) begin
+        tag_stale[t] <= 1'b0;
+      end else if (cache_clear) begin
+        tag_stale[t] <= 1'b1;
+      end else if (allocate_valid && allocate_tag == TAG_BITS'(t)) begin
+        tag_stale[t] <= 1'b0;
+      end
     end
   end
 
@@ -152,6 +171,7 @@ module tce_rob
 
   // READ IN FLIGHT
   logic                 pending_err;
+  logic                 pending_stale;
   logic [2:0]           pending_number;
   logic [2:0]           pending_len;
   logic [INFO_BITS-1:0] pending_info;
@@ -167,6 +187,7 @@ module tce_rob
   always_ff @(posedge clk) begin
     if (read_go) begin
       pending_err <= error_seen[tail] && tail_number >= error_number[tail];
+      pending_stale <= tag_stale[tail];
       pending_number <= tail_number;
       pending_len <= tag_len[tail];
       pending_info <= tag_info[tail];
@@ -191,12 +212,16 @@ module tce_rob
       release_number <= pending_number;
       release_len <= pending_len;
       release_info <= pending_info;
+      release_stale <= pending_stale || cache_clear;
     end else if (direct || bypass) begin
       release_data <= beat_data;
       release_err <= beat_err;
       release_number <= tail_number;
       release_len <= tag_len[tail];
       release_info <= tag_info[tail];
+      release_stale <= tag_stale[tail] || cache_clear;
+    end else if (cache_clear) begin
+      release_stale <= 1'b1;
     end
   end
 
