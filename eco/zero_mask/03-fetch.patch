@@ -1,6 +1,6 @@
 --- a/rtl/tce_exp_ctrl.sv
 +++ b/rtl/tce_exp_ctrl.sv
-@@ -152,8 +152,8 @@
+@@ -156,8 +156,8 @@
  
    assign index_end = {1'b0, entry_address} + {12'd0, active_count, 2'b00} + 34'd4;
    assign index_overflow = index_end > 34'h1_0000_0000;
@@ -13,7 +13,7 @@
    // the beat pipeline tell where one command's beats end.
 --- a/rtl/tce_rd_sort.sv
 +++ b/rtl/tce_rd_sort.sv
-@@ -83,6 +83,8 @@
+@@ -87,6 +87,8 @@
  
    localparam logic [6:0]  SHORTEST = 7'(MIN_BLOCK_NIBBLES);
    localparam logic [6:0]  LONGEST = 7'(MAX_BLOCK_NIBBLES);
@@ -22,7 +22,7 @@
    localparam logic [COUNT_BITS:0] FIFO_DEPTH = (COUNT_BITS + 1)'(LEN_FIFO_DEPTH);
    localparam logic [1:0]  CODE_FORMAT = 2'd1;     // flagged length entries
    localparam logic [1:0]  CODE_BUS = 2'd2;
-@@ -121,9 +123,16 @@
+@@ -126,9 +128,16 @@
  
    // The length is the low seven bits of the difference. The upper bits must
    // agree exactly, or differ by the borrow, which avoids a 32-bit subtract.
@@ -39,7 +39,7 @@
  
    always_comb begin
      previous[0] = carry;
-@@ -135,7 +144,7 @@
+@@ -140,7 +149,7 @@
        next_upper[i] = previous[i][31:7] + 25'd1;
        length_ok[i] = (low_difference[i][7] ? beat_data[32*i+7 +: 25] == next_upper[i]
                                              : beat_data[32*i+7 +: 25] == previous[i][31:7])
