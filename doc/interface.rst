@@ -412,7 +412,9 @@ Address    Name           Type  Fields
 * A done bit is set by every completion sent on that side, and an error bit
   by every completion with a nonzero status.
 * The counters count in the core domain, wrap at 2^32, and are cleared by the
-  core reset. A read returns a value that the counter held within the four
+  core reset. Every well-formed expand command looks up the cache once and counts
+  in exactly one of ``CACHE_HITS`` and ``CACHE_MISS``. A malformed command looks
+  up nothing and counts in neither. A read returns a value that the counter held within the four
   core cycles before the read data is sent.
 * A change to ``AXI_ATTR`` applies to requests issued from a few cycles after
   the write response on.
