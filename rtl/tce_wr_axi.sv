@@ -100,10 +100,18 @@ module tce_wr_axi #(
     end
   end
 
+  // Burst length is a control field, so it is known from reset on.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      axi_awlen <= 8'd0;
+    end else if (aw_issue) begin
+      axi_awlen <= {5'b0, store_len[aw_head]};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (aw_issue) begin
       axi_awaddr <= {store_addr[aw_head], 5'b0};
-      axi_awlen <= {5'b0, store_len[aw_head]};
       axi_awcache <= awcache;
       axi_awprot <= awprot;
     end

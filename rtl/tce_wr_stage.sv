@@ -206,7 +206,18 @@ module tce_wr_stage #(
   assign land_second = landing_odd ? even_data : odd_data;
   assign tail_next = (queue_tail == 2'd2) ? 2'd0 : queue_tail + 2'd1;
   assign beat_valid = queue_count != 2'd0 || landing != 2'd0;
-  assign beat_data = (queue_count != 2'd0) ? queue[queue_head] : land_first;
+  logic [255:0] queue_word;
+
+  // The head never reaches 3, but an index past the array would read as unknown.
+  always_comb begin
+    case (queue_head)
+      2'd1: queue_word = queue[1];
+      2'd2: queue_word = queue[2];
+      default: queue_word = queue[0];
+    endcase
+  end
+
+  assign beat_data = (queue_count != 2'd0) ? queue_word : land_first;
   assign pop = beat_valid && beat_ready;
 
   always_ff @(posedge clk) begin
