@@ -39,7 +39,7 @@ PICTURE_PIXELS = 700
 
 # A stage runs again when its inputs or its own settings change, not for another stage's settings.
 BACK_COMMON := flow/config.mk flow/corners.tcl flow/modes.tcl flow/timing.tcl $(FUNC_SDC) $(SHIFT_SDC)
-settings = $(foreach name,$(sort $(filter $(1),$(.VARIABLES))),$(name)=$($(name)))
+back_settings = $(foreach name,$(sort $(filter $(1),$(.VARIABLES))),$(name)=$($(name)))
 FINAL := $(B)/11_final
 VIEWS := $(FINAL).gds $(FINAL)_slow.lib $(FINAL)_fast.lib $(FINAL).png
 
@@ -51,34 +51,34 @@ final: $(VIEWS)
 
 # CLOCK TREES
 $(B)/7_cts.odb: $(PLACED).odb FORCE
-	$(call stage,$@,$< $(BACK_COMMON) flow/cts.tcl,$(call settings,PORT_% CTS_% SRAM_% REG_CLK_% SETUP_% HOLD_%),\
+	$(call stage,$@,$< $(BACK_COMMON) flow/cts.tcl,$(call back_settings,PORT_% CTS_% SRAM_% REG_CLK_% SETUP_% HOLD_%),\
 	  $(PNR_RUN) flow/cts.tcl > $(LOGS)/7_cts.log 2>&1)
 
 # GLOBAL ROUTE
 $(B)/8_grt.odb: $(B)/7_cts.odb FORCE
-	$(call stage,$@,$< $(BACK_COMMON) flow/route.tcl,$(call settings,GRT_% ANTENNA_% SETUP_% HOLD_%),\
+	$(call stage,$@,$< $(BACK_COMMON) flow/route.tcl,$(call back_settings,GRT_% ANTENNA_% SETUP_% HOLD_%),\
 	  $(PNR_RUN) flow/route.tcl > $(LOGS)/8_grt.log 2>&1)
 
 # DETAILED ROUTE
 $(B)/9_drt.odb: $(B)/8_grt.odb FORCE
-	$(call stage,$@,$< $(BACK_COMMON) flow/droute.tcl,$(call settings,DRT_%),\
+	$(call stage,$@,$< $(BACK_COMMON) flow/droute.tcl,$(call back_settings,DRT_%),\
 	  $(PNR_RUN) flow/droute.tcl > $(LOGS)/9_drt.log 2>&1)
 
 # ECO
 $(B)/10_eco.odb: $(B)/9_drt.odb FORCE
-	$(call stage,$@,$< $(BACK_COMMON) flow/eco.tcl,$(call settings,ECO_% DRT_% HOLD_%),\
+	$(call stage,$@,$< $(BACK_COMMON) flow/eco.tcl,$(call back_settings,ECO_% DRT_% HOLD_%),\
 	  $(PNR_RUN) flow/eco.tcl > $(LOGS)/10_eco.log 2>&1)
 
 # FILL, NETLIST, PARASITICS AND ABSTRACT
 $(FINAL).odb: $(B)/10_eco.odb FORCE
-	$(call stage,$@,$< $(BACK_COMMON) flow/finish.tcl,$(call settings,FILL_%),\
+	$(call stage,$@,$< $(BACK_COMMON) flow/finish.tcl,$(call back_settings,FILL_%),\
 	  $(PNR_RUN) flow/finish.tcl > $(LOGS)/11_final.log 2>&1)
 
 $(FINAL).def $(FINAL).v $(FINAL)_slow.spef $(FINAL)_fast.spef $(FINAL).lef: $(FINAL).odb ;
 
 # GDS
 $(FINAL).gds: $(FINAL).def FORCE
-	$(call stage,$@,$< scripts/gds_merge.py,$(call settings,GDS_% LAYOUT_%),\
+	$(call stage,$@,$< scripts/gds_merge.py,$(call back_settings,GDS_% LAYOUT_%),\
 	  python3 scripts/gds_merge.py --tech $(LAYOUT_TECH) --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
 	    --gds $(GDS_FILES) --empty 'fakeram.*' --top $(TOP) --out $@ $< > $(LOGS)/11_gds.log 2>&1)
 
