@@ -101,7 +101,7 @@ module tce_exp_ctrl
   // ACCEPTANCE
   logic        accept;
   logic [32:0] entry_sum;
-  logic [2:0]  age;                 // cycles since acceptance, held at 4
+  logic [2:0]  age;               // cycles since acceptance, held at 4
   logic [32:0] entry_address;
   logic [26:0] stream_base;
   logic        stream_misaligned;
@@ -206,36 +206,40 @@ module tce_exp_ctrl
   assign stop_stream = feedback_ok && stream_stop;
 
   // INDEX READS
-  logic [26:0] index_beat;
-  logic [2:0]  index_position;
-  logic [20:0] index_remaining;
-  logic        index_first;
-  logic [1:0]  index_reads;
-  logic        index_done;
-  logic [6:0]  index_to_chunk_end;
-  logic        whole_last_read;
-  logic [6:0]  whole_entries;
-  logic        whole_fits;
+  logic [26:0]         index_beat;
+  logic [2:0]          index_position;
+  logic [20:0]         index_remaining;
+  logic                index_first;
+  logic [1:0]          index_reads;
+  logic                index_done;
+  logic [6:0]          index_to_chunk_end;
+  logic                whole_last_read;
+  logic [6:0]          whole_entries;
+  logic                whole_fits;
   logic [COUNT_BITS:0] fifo_room;
   logic [COUNT_BITS:0] index_room;
   logic [COUNT_BITS:0] room;
   logic [COUNT_BITS:0] fit_beats;
-  logic [6:0]  index_entries;
-  logic [6:0]  index_lengths;
-  logic [5:0]  index_last_position;
-  logic        index_last_read;
+  logic [6:0]          index_entries;
+  logic [6:0]          index_lengths;
+  logic [5:0]          index_last_position;
+  logic                index_last_read;
   logic [COUNT_BITS:0] fifo_used;
-  logic        room_ok;
-  logic        start_room_ok;
-  logic        first_two;
+  logic                room_ok;
+  logic                start_room_ok;
+  logic                first_two;
 
   assign index_to_chunk_end = 7'd64 - {1'b0, index_beat[2:0], 3'b000} - {4'd0, index_position};
   assign whole_last_read = index_remaining <= {14'd0, index_to_chunk_end};
   assign whole_entries = whole_last_read ? index_remaining[6:0] : index_to_chunk_end;
+
+  // The index keeps at most INDEX_AHEAD lengths in flight, about a round trip,
+  // so that the FIFO also has room for the stream lead.
   assign fifo_used = {1'b0, fifo_count} + {1'b0, reserved};
   assign fifo_room = FIFO_DEPTH - fifo_used;
   assign index_room = (COUNT_BITS + 1)'(INDEX_AHEAD) - {1'b0, reserved};
   assign room = index_room < fifo_room ? index_room : fifo_room;
+  assign start_room_ok = room >= START_ROOM;
   assign whole_fits = (COUNT_BITS + 1)'(whole_entries - {6'd0, index_first}) <= room;
   assign fit_beats = room + (COUNT_BITS + 1)'(index_position) + (COUNT_BITS + 1)'(index_first);
 
@@ -246,7 +250,6 @@ module tce_exp_ctrl
   assign index_entries = whole_fits ? whole_entries : {1'b0, fit_beats[5:3], 3'b000} - {4'd0, index_position};
   assign index_lengths = index_entries - {6'd0, index_first};
   assign index_last_position = 6'({4'd0, index_position} + index_entries - 7'd1);
-  assign start_room_ok = room >= START_ROOM;
   assign first_two = !index_done && index_reads != 2'd2;
 
   // STREAM READS
@@ -271,21 +274,21 @@ module tce_exp_ctrl
                         && (use_final ? final_left : feedback_ok && not_before(known_beat, chunk_end));
 
   // STREAM LEAD
-  // The expander takes at most a block a cycle, so stream data read more than
-  // a round trip ahead only waits in the NoC, where it holds back the index
+  // The expander takes at most a block a cycle, so stream data read much more
+  // than a round trip ahead only waits in the NoC and holds back the index
   // beats behind it. The lead is the lengths in the FIFO less those of the
   // active command whose stream is not read yet. Marks of the known beat and
   // the lengths pushed up to it tell when the stream reads pass them, and a
   // mark that finds both places taken replaces the newer one.
-  logic                  mark_older;
-  logic                  mark_newer;
-  logic [25:0]           mark_beat [2];
-  logic [COUNT_BITS:0]   mark_total [2];
-  logic [COUNT_BITS:0]   covered_total;
-  logic                  mark_passed;
-  logic                  mark_new;
-  logic [COUNT_BITS:0]   uncovered;
-  logic [COUNT_BITS:0]   lead;
+  logic                mark_older;
+  logic                mark_newer;
+  logic [25:0]         mark_beat [2];
+  logic [COUNT_BITS:0] mark_total [2];
+  logic [COUNT_BITS:0] covered_total;
+  logic                mark_passed;
+  logic                mark_new;
+  logic [COUNT_BITS:0] uncovered;
+  logic [COUNT_BITS:0] lead;
 
   assign mark_passed = mark_older && stream_started && not_before(stream_next - 26'd1, mark_beat[0]);
   assign mark_new = checkpoint && feedback_ok;
@@ -331,9 +334,9 @@ module tce_exp_ctrl
   end
 
   // The allowed lead starts small for every command and grows by a block a
-  // cycle, the expander's own rate, from the command's first stream read. The first stream reads of a long command
-  // then come back spread out instead of all at once, which would hold the
-  // next index reads back by as long as the expander takes to drain them.
+  // cycle from its first stream read. The first stream reads of a long
+  // command then return spread out, not all at once ahead of the next index
+  // reads, which would wait for the expander to drain them.
   logic [COUNT_BITS:0] lead_limit;
 
   always_ff @(posedge clk) begin
@@ -351,18 +354,18 @@ module tce_exp_ctrl
   // REQUEST CHOICE
   // The first two index reads go first, then the speculative stream read of a
   // hit, then index reads while the length FIFO has room, then stream reads.
-  logic [TAG_BITS:0]      free_count;
-  logic [TAG_BITS:0]      index_tags;
-  logic [TAG_BITS:0]      stream_tags;
-  logic [TAG_BITS-1:0]    head;
-  logic                   switch_pending;
-  logic                   can_request;
-  logic                   issue_speculative;
-  logic                   issue_index;
-  logic                   issue_stream;
-  logic                   issue;
-  logic [25:0]            stream_offset;
-  logic [2:0]             len_next;
+  logic [TAG_BITS:0]   free_count;
+  logic [TAG_BITS:0]   index_tags;
+  logic [TAG_BITS:0]   stream_tags;
+  logic [TAG_BITS-1:0] head;
+  logic                switch_pending;
+  logic                can_request;
+  logic                issue_speculative;
+  logic                issue_index;
+  logic                issue_stream;
+  logic                issue;
+  logic [25:0]         stream_offset;
+  logic [2:0]          len_next;
 
   assign switch_pending = id_per_tag_req != id_per_tag_active;
   assign can_request = active_valid && age >= 3'd2 && !malformed && !switch_pending

@@ -84,18 +84,18 @@ module tce_fetch
   logic [AXI_ID_BITS-1:0] request_id;
 
   // TAG TABLE
-  logic                 allocate_valid;
-  logic [TAG_BITS-1:0]  allocate_tag;
-  logic [2:0]           allocate_len;
-  logic                 allocate_index;
-  logic                 allocate_toggle;
-  logic                 allocate_first_read;
-  logic                 allocate_last_read;
-  logic [2:0]           allocate_low;
-  logic [2:0]           allocate_high;
-  logic                 allocate_speculative;
-  logic                 tag_free;
-  logic                 tag_free_index;
+  logic                allocate_valid;
+  logic [TAG_BITS-1:0] allocate_tag;
+  logic [2:0]          allocate_len;
+  logic                allocate_index;
+  logic                allocate_toggle;
+  logic                allocate_first_read;
+  logic                allocate_last_read;
+  logic [2:0]          allocate_low;
+  logic [2:0]          allocate_high;
+  logic                allocate_speculative;
+  logic                tag_free;
+  logic                tag_free_index;
 
   // ACTIVE COMMAND
   logic        active_valid;
@@ -109,90 +109,90 @@ module tce_fetch
   logic        malformed_push;
 
   // BEAT PIPELINE STATE
-  logic        feedback_match;
-  logic        first_known;
-  logic [25:0] first_beat;
-  logic        first_mismatch;
-  logic [25:0] known_beat;
-  logic        checkpoint;
-  logic [COUNT_BITS:0] pushed_total;
-  logic        final_known;
-  logic [25:0] final_beat;
-  logic        final_empty;
-  logic        index_stop;
-  logic        stream_stop;
-  logic [3:0]  reserve_release;
-  logic        generator_busy;
-  logic        ec_space;
+  logic                  feedback_match;
+  logic                  first_known;
+  logic [25:0]           first_beat;
+  logic                  first_mismatch;
+  logic [25:0]           known_beat;
+  logic                  checkpoint;
+  logic [COUNT_BITS:0]   pushed_total;
+  logic                  final_known;
+  logic [25:0]           final_beat;
+  logic                  final_empty;
+  logic                  index_stop;
+  logic                  stream_stop;
+  logic [3:0]            reserve_release;
+  logic                  generator_busy;
+  logic                  ec_space;
   logic [COUNT_BITS-1:0] fifo_count;
   logic [COUNT_BITS-1:0] reserved;
-  logic        control_busy;
+  logic                  control_busy;
 
   tce_exp_ctrl u_exp_ctrl (
-    .clk                 (clk),
-    .rst_n               (rst_n),
-    .xcmd_valid          (xcmd_valid),
-    .xcmd_ready          (xcmd_ready),
-    .xcmd_id             (xcmd_id),
-    .xcmd_type           (xcmd_type),
-    .xcmd_zmask          (xcmd_zmask),
-    .xcmd_first          (xcmd_first),
-    .xcmd_count          (xcmd_count),
-    .xcmd_stream_addr    (xcmd_stream_addr),
-    .xcmd_index_addr     (xcmd_index_addr),
-    .xcmd_accept_ok      (xcmd_accept_ok),
-    .ev_hit              (ev_hit),
-    .ev_miss             (ev_miss),
-    .id_per_tag_req      (id_per_tag_req),
-    .id_per_tag_active   (id_per_tag_active),
-    .lookup_valid        (lookup_valid),
-    .lookup_address      (lookup_address),
-    .lookup_hit          (lookup_hit),
-    .lookup_entry        (lookup_entry),
-    .request_valid       (request_valid),
-    .request_ready       (request_ready),
-    .request_beat        (request_beat),
-    .request_len         (request_len),
-    .request_id          (request_id),
-    .allocate_valid      (allocate_valid),
-    .allocate_tag        (allocate_tag),
-    .allocate_len        (allocate_len),
-    .allocate_index      (allocate_index),
-    .allocate_toggle     (allocate_toggle),
-    .allocate_first_read (allocate_first_read),
-    .allocate_last_read  (allocate_last_read),
-    .allocate_low        (allocate_low),
-    .allocate_high       (allocate_high),
-    .allocate_speculative       (allocate_speculative),
-    .tag_free            (tag_free),
-    .tag_free_index      (tag_free_index),
-    .active_valid        (active_valid),
-    .active_toggle       (active_toggle),
-    .active_id           (active_id),
-    .active_type         (active_type),
-    .active_zmask        (active_zmask),
-    .active_count        (active_count),
-    .active_hit          (active_hit),
-    .active_index_beat   (active_index_beat),
-    .malformed_push      (malformed_push),
-    .feedback_match      (feedback_match),
-    .first_known         (first_known),
-    .first_beat          (first_beat),
-    .first_mismatch      (first_mismatch),
-    .known_beat          (known_beat),
-    .checkpoint          (checkpoint),
-    .pushed_total        (pushed_total),
-    .final_known         (final_known),
-    .final_beat          (final_beat),
-    .final_empty         (final_empty),
-    .index_stop          (index_stop),
-    .stream_stop         (stream_stop),
-    .reserve_release     (reserve_release),
-    .generator_busy      (generator_busy),
-    .ec_space            (ec_space),
-    .fifo_count          (fifo_count),
-    .reserved            (reserved),
-    .busy                (control_busy)
+    .clk                  (clk),
+    .rst_n                (rst_n),
+    .xcmd_valid           (xcmd_valid),
+    .xcmd_ready           (xcmd_ready),
+    .xcmd_id              (xcmd_id),
+    .xcmd_type            (xcmd_type),
+    .xcmd_zmask           (xcmd_zmask),
+    .xcmd_first           (xcmd_first),
+    .xcmd_count           (xcmd_count),
+    .xcmd_stream_addr     (xcmd_stream_addr),
+    .xcmd_index_addr      (xcmd_index_addr),
+    .xcmd_accept_ok       (xcmd_accept_ok),
+    .ev_hit               (ev_hit),
+    .ev_miss              (ev_miss),
+    .id_per_tag_req       (id_per_tag_req),
+    .id_per_tag_active    (id_per_tag_active),
+    .lookup_valid         (lookup_valid),
+    .lookup_address       (lookup_address),
+    .lookup_hit           (lookup_hit),
+    .lookup_entry         (lookup_entry),
+    .request_valid        (request_valid),
+    .request_ready        (request_ready),
+    .request_beat         (request_beat),
+    .request_len          (request_len),
+    .request_id           (request_id),
+    .allocate_valid       (allocate_valid),
+    .allocate_tag         (allocate_tag),
+    .allocate_len         (allocate_len),
+    .allocate_index       (allocate_index),
+    .allocate_toggle      (allocate_toggle),
+    .allocate_first_read  (allocate_first_read),
+    .allocate_last_read   (allocate_last_read),
+    .allocate_low         (allocate_low),
+    .allocate_high        (allocate_high),
+    .allocate_speculative (allocate_speculative),
+    .tag_free             (tag_free),
+    .tag_free_index       (tag_free_index),
+    .active_valid         (active_valid),
+    .active_toggle        (active_toggle),
+    .active_id            (active_id),
+    .active_type          (active_type),
+    .active_zmask         (active_zmask),
+    .active_count         (active_count),
+    .active_hit           (active_hit),
+    .active_index_beat    (active_index_beat),
+    .malformed_push       (malformed_push),
+    .feedback_match       (feedback_match),
+    .first_known          (first_known),
+    .first_beat           (first_beat),
+    .first_mismatch       (first_mismatch),
+    .known_beat           (known_beat),
+    .checkpoint           (checkpoint),
+    .pushed_total         (pushed_total),
+    .final_known          (final_known),
+    .final_beat           (final_beat),
+    .final_empty          (final_empty),
+    .index_stop           (index_stop),
+    .stream_stop          (stream_stop),
+    .reserve_release      (reserve_release),
+    .generator_busy       (generator_busy),
+    .ec_space             (ec_space),
+    .fifo_count           (fifo_count),
+    .reserved             (reserved),
+    .busy                 (control_busy)
   );
 
   // HEADER CACHE

@@ -31,7 +31,7 @@ module tce_len_fifo
   logic [6:0]              storage [8][ROWS];
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
-  logic [COUNT_BITS-1:0]   readable;            // written entries not yet read
+  logic [COUNT_BITS-1:0]   readable;          // written entries not yet read
   logic                    read_go;
 
   // WRITE STAGING

@@ -119,7 +119,7 @@ module tce_rd_sort
   logic                 a_stale;
   logic [6:0]           a_length [8];
   logic [7:0]           a_ok;
-  logic [31:0]          carry;                    // last entry of the previous index beat
+  logic [31:0]          carry;         // last entry of the previous index beat
   logic [7:0]           length_ok;
   logic                 a_load;
   logic                 b_go;
@@ -188,10 +188,10 @@ module tce_rd_sort
   // STAGE B: COMMAND STATE
   logic        current_valid;
   logic        current_toggle;
-  logic [19:0] remaining;                   // lengths not yet pushed
+  logic [19:0] remaining;      // lengths not yet pushed
   logic [26:0] index_line;
   logic        lengths_seen;
-  logic [25:0] next_beat;                   // next stream beat to deliver
+  logic [25:0] next_beat;      // next stream beat to deliver
   logic        new_command;
   logic [1:0]  beat_fill;
   logic [1:0]  command_fill;
@@ -395,8 +395,8 @@ module tce_rd_sort
   // FLAGGED LENGTHS AFTER AN ERROR
   logic [COUNT_BITS:0] fifo_taken;
   logic [COUNT_BITS:0] room;
-  logic [3:0]  generate_count;
-  logic        start_generator;
+  logic [3:0]          generate_count;
+  logic                start_generator;
 
   assign fifo_taken = {1'b0, fifo_count} + {1'b0, reserved};
   assign room = FIFO_DEPTH - fifo_taken;
@@ -454,8 +454,8 @@ module tce_rd_sort
   assign install_data = a_data;
 
   // COMMAND CHANNEL
-  logic       ec_push;
-  logic [5:0] push_start;
+  logic        ec_push;
+  logic [5:0]  push_start;
   logic [32:0] ec_slot [2];
   logic [32:0] ec_entry;
 
