@@ -101,6 +101,11 @@ def path_shapes(tokens, widths, special):
             if point is not None:
                 shapes.append(("wire", layer, width, point, (x, y)))
             point = (x, y)
+        elif token == "RECT" and layer and tokens[index + 1] == "(" and point is not None:
+            # A routed patch: RECT ( dx1 dy1 dx2 dy2 ) around the last point.
+            numbers = [int(value) for value in tokens[index + 2:index + 6]]
+            shapes.append(("rect", layer, None, (point[0] + numbers[0], point[1] + numbers[1]),
+                           (point[0] + numbers[2], point[1] + numbers[3])))
         elif token == "RECT" and layer:
             numbers = [int(value) for value in tokens[index + 2:index + 8] if value not in "()"]
             shapes.append(("rect", layer, None, (numbers[0], numbers[1]), (numbers[2], numbers[3])))
@@ -480,6 +485,18 @@ def main():
     ceiling = float(values["FP_UTILIZATION_CEILING"])
     check.expect(utilization <= ceiling, f"utilization {utilization:.1%} over {ceiling:.0%}")
 
+    # THRESHOLD VOLTAGES
+    # The specification allows SLVT on at most 35% of the cells.
+    flavours = {"L": 0, "R": 0, "SL": 0}
+    for component in design["components"].values():
+        name = component["master"]
+        if masters[name]["class"] == "CORE" and not name.startswith(("DECAP", "FILLER")):
+            flavour = name.rsplit("_", 1)[-1]
+            flavours[flavour] = flavours.get(flavour, 0) + 1
+    cell_count = sum(flavours.values())
+    slvt_share = flavours["SL"] / cell_count if cell_count else 1.0
+    check.expect(slvt_share <= 0.35, f"SLVT share {slvt_share:.1%} over 35%")
+
     check_macros(check, design, masters, core)
     pin_counts = check_pins(check, design, keepout)
     check_keepout(check, design, masters, widths, keepout)
@@ -497,6 +514,8 @@ def main():
           f"core {(core[2] - core[0]) / dbu:.3f} x {(core[3] - core[1]) / dbu:.3f} um")
     print(f"cells {cell_area:.0f} um2 in {free_area:.0f} um2 (core less {macro_area:.0f} um2 of macros "
           f"and {keepout_area:.0f} um2 of keep-out): utilization {utilization:.1%}")
+    print(f"cells {cell_count}: " + ", ".join(f"{flavour} {count} ({count / max(cell_count, 1):.1%})"
+                                           for flavour, count in flavours.items()))
     print("pins " + ", ".join(f"{edge} {count}" for edge, count in sorted(pin_counts.items())))
     print(f"chains {len(lengths)}: " + ", ".join(f"{index}:{root}:{length}" for index, root, length in lengths))
     for failure in check.failures[:40]:
