@@ -188,9 +188,10 @@ while {1} {
       incr sum_x $x
       incr sum_y $y
     }
+    # The net gets a name of its own, because a netlist can't hold a net and a cell of one name.
     set name "scan_en_l${level}_$buffers"
     set buffer [odb::dbInst_create $block $buffer_master $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block "${name}_y"]
     foreach load $group {
       $load disconnect
       $load connect $net
