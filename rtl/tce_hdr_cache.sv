@@ -162,6 +162,14 @@ module tce_hdr_cache (
   assign hit_way = way_of(hit_vector);
   assign line_read = stage_line && hit_vector != 4'd0;
 
+  // An install reuses the way that holds its line, so a lookup never matches two ways.
+  always_ff @(posedge clk) begin
+    if (rst_n && stage_line) begin
+      assert ($onehot0(hit_vector))
+        else $error("header cache: lookup hit in more than one way (%b)", hit_vector);
+    end
+  end
+
   always_ff @(posedge cache_clk) begin
     if (stage_select) begin
       lookup_entry <= line_read_data[32*lookup_word +: 32];
