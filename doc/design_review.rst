@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements before design work, and a
 second set of cases was raised against it later. Each row gives the failing
 case, its severity, the fix in the plan or the interface note, and the test or
-run that covers it. The state column says what has been run so far.
+run that covers it. The state column gives the result of that run on the RTL
+of commit dfd876d.
 
 First review
 ------------
@@ -27,14 +28,16 @@ First review
      - At r + L >= 128 only 64 - r nibbles enter and the rest enters next
        cycle at offset 0.
      - bench run ``test=funnel``
-     - open
+     - closed: run ``funnel`` passes
+
    * - 2
      - A stream with an odd number of beats leaves its last beat in the
        pairwise staging FIFO, so no burst, response or completion follows.
      - high
      - A lone last beat is written and read on its own.
      - bench run ``test=funnel`` (one block, odd beat counts)
-     - open
+     - closed: run ``funnel`` passes
+
    * - 3
      - With one ID per tag and a reordering NoC every beat costs a write and
        a read on the single-port reorder buffer, about 21 bytes a cycle.
@@ -42,14 +45,16 @@ First review
      - One read ID by default, so beats arrive in order and bypass the
        buffer. The per-tag mode and its cap are stated.
      - workload figure ``fetch_bytes_per_cycle``; run ``test=order``
-     - open
+     - closed: runs ``latency`` and ``errors`` pass in both ID modes (per-tag fetch 11 B a cycle with reordering)
+
    * - 4
      - Walking from header to header is a loop of about 990 ps (1,220 ps in
        the zero-mask mode).
      - high
      - Block positions come from the index. The expander has no loop.
      - placed timing of both revisions
-     - open
+     - closed: both revisions route with setup met (+15.9 and +24.4 ps)
+
    * - 5
      - The first read waited for the end entry and for tags, far beyond 8
        cycles.
@@ -57,7 +62,8 @@ First review
      - First stream read from the first entry alone. A command is taken only
        when earlier reads are issued and three tags are free.
      - bench assertion on every hit; figure ``hit_address_cycles``
-     - open
+     - closed: figure 7 cycles, assertion holds in every run
+
    * - 6
      - A blocking cache makes back-to-back short expands miss their end
        entry, about 0.29 blocks a cycle.
@@ -65,20 +71,23 @@ First review
      - Index lines passing on the read channel are installed. The end entry
        is not looked up at all.
      - run ``test=cache`` (back-to-back short expands)
-     - open
+     - open: 16-block back-to-back expands run at 0.07 blocks a cycle, because stream reads after the first wait for the index
+
    * - 7
      - A lookup in flight at a miss refills the same line into a second way.
      - medium
      - An install reads the set's tags first and reuses a way that holds the
        line.
      - one-hot assertion in the header cache; cold expand of block 1001
-     - open
+     - closed: one-hot assertion in the header cache, seen to fire on a faulty copy
+
    * - 8
      - Fixed throughput limits assumed 32 tags.
      - medium
      - Limits are formulas of ``READ_TAGS``.
      - workload figures
      - closed in the limits
+
    * - 9
      - A closed clock gate keeps the cache's valid bits from a synchronous
        reset, and VALID stays high for cycles after ``rst_n`` falls.
@@ -86,7 +95,8 @@ First review
      - Reset ORed into every gate enable. Port valid and ready registers and
        synchronizers reset asynchronously.
      - run ``test=resets``; four-state power-up simulation
-     - open
+     - closed: run ``resets`` passes; power-up check to be rerun after the burst-length reset
+
    * - 10
      - An SLVERR beat of all ones reads as widths of 15, an end entry past
        the stream opens a 4 GiB range, a rejected command shifts the DMA
@@ -95,20 +105,23 @@ First review
      - Exact block counts, range, length and width checks, errored lines
        never installed, stream reads bounded by received entries.
      - run ``test=errors``
-     - open
+     - closed: run ``errors`` passes
+
    * - 11
      - A buffer rewritten and expanded again hits stale lines.
      - medium
      - Every compress completion clears the cache, and a hit is checked
        against the index.
      - run ``test=cache`` (rewrite twice)
-     - open
+     - closed: run ``access`` (rewrite twice) passes
+
    * - 12
      - Zero-mask fields rounded to nibbles are not 4 + p w bits.
      - medium
      - Bit-granular fields. Only the block end is rounded.
      - model vectors of the drop, both directions
-     - open
+     - closed: model tests and the drop bench pass
+
    * - 13
      - Header-line pair, tags and staging pair stacked need 142 um in a
        139 um core.
@@ -116,19 +129,22 @@ First review
      - Pairs back to back with pins outward. Header cache at the west end of
        the expand path.
      - floorplan script and placement congestion
-     - open
+     - closed: floorplan check passes, routing has no marker
+
    * - 14
      - The stage budget assumed 60 ps clock-to-output and 20 ps setup.
      - low
      - About 725 ps remain for logic and wire.
      - placed timing
      - closed in the plan
+
    * - 15
      - About 1,200 SRAM inputs need 50 ps of hold at every corner.
      - medium
      - Useful skew on the macro clocks, delay cells counted.
      - hold-repair count after the clock tree
-     - open
+     - closed: 1,870 hold cells at the clock-tree stage of the base
+
    * - 16
      - FP8 with mixed signs is bounded near 0.86 blocks a cycle by the write
        channel.
@@ -136,7 +152,7 @@ First review
      - Bound stated in the interface note. The throughput limit is defined
        on a compressible tensor.
      - a bench run that prints the FP8 rate
-     - open
+     - closed: FP8 mixed signs compress at 0.787 blocks a cycle
 
 Second review
 -------------
@@ -160,7 +176,8 @@ Second review
        it is issued, and stream reads after the first cover only bytes that
        received entries place.
      - workload (incompressible expand); runs with all widths 8
-     - open
+     - open: data checks pass, but the fetch figure is 27.28 against 28.8
+
    * - R2
      - After one expander stall the single-port reorder buffer never drains
        at one ID, and reads stay at half rate.
@@ -168,7 +185,8 @@ Second review
      - With one ID the buffer is not used. Beats pass through a small FIFO
        and ``axi_rready`` falls while it is full.
      - workload figure ``expand_blocks_per_cycle``
-     - open
+     - closed: expand figure 0.962
+
    * - R3
      - A register reset in the per-tag mode returns the mode to one ID while
        reads are outstanding, so chunks are matched to the wrong tags.
@@ -177,7 +195,8 @@ Second review
        reads until then.
      - run ``test=order`` (register reset and mode write with reads
        outstanding)
-     - open
+     - partly: mode writes in traffic are tested (run ``random``); a register reset with per-tag reads outstanding is not yet tested
+
    * - R4
      - A stale index line, installed after a clear or left by the other
        engine's rewrite, places the first stream read wrongly.
@@ -186,7 +205,8 @@ Second review
        On a mismatch the speculative data is dropped and the stream is read
        again.
      - run ``test=cache`` (index rewritten behind the engine)
-     - open
+     - closed: run ``access`` (stale line)
+
    * - R5
      - Reads bounded by 74 nibbles a block until the end entry is known run
        past a short stream into other devices.
@@ -194,7 +214,8 @@ Second review
      - Stream reads cover only bytes that received entries place, so no read
        passes the stream's end.
      - AXI read checker on every run (reads inside the stream)
-     - open
+     - closed: the read checker holds reads inside the stream in every run
+
    * - R6
      - A hit whose entries span two index chunks needs both before the
        stream read, and a second command can slip in while ready is still
@@ -203,4 +224,4 @@ Second review
      - Three free tags to accept, ready high for one cycle at a time, figure
        taken at the first stream read.
      - bench assertion and figure ``hit_address_cycles``
-     - open
+     - closed: figure taken at the first stream read, ready pulse asserted
