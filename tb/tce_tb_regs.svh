@@ -194,7 +194,7 @@
     reg_expect(REG_EXP_BLOCKS, 32'hffff_ffff, 32'(blocks_delivered));
   endtask
 
-  // Pin hits against CACHE_HITS. A malformed expand may count as a miss or not at all.
+  // Pin hits against CACHE_HITS. Malformed expands look up nothing, so they count in neither register.
   task automatic check_cache_counters();
     logic [31:0] hit_count;
     logic [31:0] miss_count;
@@ -203,9 +203,9 @@
     if (hit_count !== 32'(hits)) begin
       report_failure($sformatf("CACHE_HITS %0d, but %0d hits were seen at the pins", hit_count, hits));
     end
-    if (hit_count + miss_count < 32'(lookups) || hit_count + miss_count > 32'(lookups + malformed_expands)) begin
-      report_failure($sformatf("CACHE_HITS %0d and CACHE_MISS %0d for %0d expands", hit_count, miss_count,
-                               lookups));
+    if (hit_count + miss_count !== 32'(lookups)) begin
+      report_failure($sformatf("CACHE_HITS %0d and CACHE_MISS %0d for %0d well-formed expands (%0d malformed)",
+                               hit_count, miss_count, lookups, malformed_expands));
     end
   endtask
 

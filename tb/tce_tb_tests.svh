@@ -512,6 +512,7 @@
     wait_idle();
     set_backpressure(0);
     check_counters();
+    check_cache_counters();
     check_interrupts(4'b1111);
   endtask
 
@@ -577,10 +578,46 @@
     print_figure("short_expand_blocks_per_cycle", ratio(total - 1, span));
     check_cache_counters();
 
+    test_cache_set(6);
+    test_cache_set(37);
     test_rewrite();
     test_stale_line();
     check_cache_counters();
     check_counters();
+  endtask
+
+  // Index lines 2 KiB apart share a set of the header cache. Only these four lines are read after the clear, so a
+  // 4-way cache holds all of them whatever its set mapping and replacement order, and each must hit again.
+  task automatic test_cache_set(int set);
+    ExpandCmd    command;
+    logic [31:0] hits_before;
+    logic [31:0] hits_after;
+    int          first;
+
+    reg_write(REG_CTRL, 32'h0000_0002);
+    wait_cycles(8);
+    reg_read(REG_CACHE_HITS, hits_before);
+
+    // fill the set
+    for (int line = 0; line < 4; line++) begin
+      void'(expand(32'h6000_0000, 32'h6800_0000, 8 * set + 512 * line + line, 1, 1'b0));
+      wait_idle();
+    end
+
+    // every line again, newest first
+    for (int line = 3; line >= 0; line--) begin
+      first = 8 * set + 512 * line + line;
+      command = expand(32'h6000_0000, 32'h6800_0000, first, 1, 1'b0);
+      wait_idle();
+      if (!command.hit) begin
+        report_failure($sformatf("expand of block %0d missed, with its index line one of four read since the clear",
+                                 first));
+      end
+    end
+    reg_read(REG_CACHE_HITS, hits_after);
+    if (hits_after - hits_before !== 32'd4) begin
+      report_failure($sformatf("CACHE_HITS rose by %0d over four expands of cached lines", hits_after - hits_before));
+    end
   endtask
 
   // one buffer rewritten twice
@@ -669,6 +706,21 @@
     void'(expand(32'h7000_0000, 32'h7800_0000, 500, 300, 1'b1));
     wait_idle();
 
+    // per-tag IDs in order with dma_out held low
+    // The first beats of a read pass the reorder buffer and the rest go through it once the expander is full.
+    // Commands of 24 full-width blocks move that point to another tag each time, and 40 of them reach all 32 tags.
+    make_blocks(blocks, 24, 1, 1'b0);
+    void'(preload(32'h7100_0000, 32'h7900_0000, blocks, 1'b0));
+    latency_low = 20;
+    latency_high = 20;
+    for (int n = 0; n < 40; n++) begin
+      out_stall = 100;
+      void'(expand(32'h7100_0000, 32'h7900_0000, 0, 24, 1'b0));
+      wait_cycles(80);
+      out_stall = 0;
+      wait_idle();
+    end
+
     // back to one ID
     reg_write(REG_CTRL, 32'h0000_0000);
     wait_cycles(16);
@@ -745,6 +797,7 @@
     void'(expand(32'h8010_0000, 32'hffff_ffe0, 6, 2, 1'b0));
     void'(expand(32'h8010_0000, 32'h8800_0000, 32'h3fff_fff0, 3, 1'b0));
     wait_idle();
+    check_cache_counters();
 
     // write errors
     make_blocks(blocks, 100, 2, 1'b0);
@@ -826,6 +879,7 @@
     wait_idle();
 
     check_counters();
+    check_cache_counters();
     check_interrupts(4'b1111);
   endtask
 
