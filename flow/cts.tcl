@@ -13,6 +13,20 @@ file mkdir $reports
 # Sign-off wants a buffer between every switching port and the logic behind it. Ports whose register
 # also feeds logic inside, or whose input reaches gates, have none from synthesis or placement.
 buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
+
+# The resets reach only the synchronizers' asynchronous pins, which buffer_ports passes over.
+foreach port {rst_n reg_rst_n} {
+  set net [[$block findBTerm $port] getNet]
+  set buffered 0
+  foreach iterm [$net getITerms] {
+    if {[string match "BUF*" [[[$iterm getInst] getMaster] getName]]} {
+      set buffered 1
+    }
+  }
+  if {!$buffered} {
+    insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [$net getName] -buffer_name ${port}_buffer -net_name ${port}_buffered
+  }
+}
 detailed_placement
 
 # SRAM CLOCK PINS

@@ -21,7 +21,8 @@ report_slacks $reports/8_grt_timing.txt routed
 
 # REPAIR
 global_route -start_incremental
-repair_design
+# Sign-off derates nets and cells by 5%, so slews keep a margin against the Liberty limits.
+repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(SLEW_MARGIN_PCT)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS)
 unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
