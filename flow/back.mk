@@ -57,7 +57,7 @@ $(B)/7_cts.odb: $(PLACED).odb FORCE
 
 # GLOBAL ROUTE
 $(B)/8_grt.odb: $(B)/7_cts.odb FORCE
-	$(call stage,$@,$< $(BACK_COMMON) flow/route.tcl,$(call back_settings,GRT_% ANTENNA_% SETUP_% HOLD_%),\
+	$(call stage,$@,$< $(BACK_COMMON) flow/route.tcl,$(call back_settings,GRT_% ANTENNA_% SLEW_% SETUP_% HOLD_%),\
 	  $(PNR_RUN) flow/route.tcl > $(LOGS)/8_grt.log 2>&1)
 
 # DETAILED ROUTE
