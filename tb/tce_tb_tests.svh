@@ -669,6 +669,13 @@
     latency_low = 100;
     latency_high = 400;
     command = expand(32'h7000_0000, 32'h7800_0000, 0, 1024, 1'b1);
+    while (xcmd_queue.size() > 0 || xcmd_shown != null) begin
+      @(posedge clk);
+    end
+
+    // Until the first index data returns only the fetch unit is busy.
+    wait_cycles(10);
+    reg_expect(REG_STATUS, 32'h0000_0003, 32'h0000_0002);
     wait_idle();
     print_figure("spread_fetch_bytes_per_cycle", fetch_rate(command));
 
@@ -798,6 +805,7 @@
     void'(expand(32'h8010_0000, 32'h8800_0000, 32'h3fff_fff0, 3, 1'b0));
     wait_idle();
     check_cache_counters();
+    check_completion_phases();
 
     // write errors
     make_blocks(blocks, 100, 2, 1'b0);
@@ -881,6 +889,35 @@
     check_counters();
     check_cache_counters();
     check_interrupts(4'b1111);
+  endtask
+
+  // A completion event lasts one core cycle and is stretched for the register domain. Three malformed commands a side
+  // are held at the completion pins, which take two, so the third completes inside only when the pins are released.
+  // Releasing them in each phase of reg_clk shows that the third completion sets its IRQ_STATUS bits alone.
+  task automatic check_completion_phases();
+    for (int phase = 0; phase < 2; phase++) begin
+      crsp_stall = 100;
+      xrsp_stall = 100;
+      for (int n = 0; n < 3; n++) begin
+        expect_malformed_compress(32'h8000_0000, 32'h8800_0000, 0, 1'b0);
+        void'(expand(32'h8010_0040, 32'h8800_0000, 0, 1, 1'b0));
+      end
+      wait_cycles(100);
+
+      // clear what the first two set, then release the pins
+      reg_write(REG_IRQ_STATUS, 32'h0000_000f);
+      irq_expected = 4'd0;
+      @(posedge clk);
+      while (reg_phase != 1'(phase)) begin
+        @(posedge clk);
+      end
+      crsp_stall = 0;
+      xrsp_stall = 0;
+      wait_idle();
+      reg_expect(REG_IRQ_STATUS, 32'h0000_000f, {28'd0, irq_expected});
+    end
+    reg_write(REG_IRQ_STATUS, 32'h0000_000f);
+    irq_expected = 4'd0;
   endtask
 
   // RESETS
