@@ -14,18 +14,12 @@ file mkdir $reports
 # also feeds logic inside, or whose input reaches gates, have none from synthesis or placement.
 buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
 
-# The resets reach only the synchronizers' asynchronous pins, which buffer_ports passes over.
+# The resets reach only the synchronizers' asynchronous pins, which buffer_ports passes over, and a
+# repair buffer there may be taken out later. Each gets a buffer of its own that repair leaves alone.
 foreach port {rst_n reg_rst_n} {
   set net [[$block findBTerm $port] getNet]
-  set buffered 0
-  foreach iterm [$net getITerms] {
-    if {[string match "BUF*" [[[$iterm getInst] getMaster] getName]]} {
-      set buffered 1
-    }
-  }
-  if {!$buffered} {
-    insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [$net getName] -buffer_name ${port}_buffer -net_name ${port}_buffered
-  }
+  insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [$net getName] -buffer_name ${port}_buffer -net_name ${port}_buffered
+  set_dont_touch [get_cells ${port}_buffer*]
 }
 detailed_placement
 
