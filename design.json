@@ -70,7 +70,19 @@
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=random +seed=1", "+test=random +seed=2", "+test=funnel", "+test=cases", "+test=access", "+test=latency", "+test=errors", "+test=resets", "+test=zmask"]
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=funnel",
+      "+test=cases",
+      "+test=access",
+      "+test=latency",
+      "+test=errors",
+      "+test=resets",
+      "+test=zmask",
+      "+test=queue"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/tce_model.py",

@@ -199,7 +199,9 @@ module tce_rd_sort
   logic [1:0]  generator_code;
 
   assign new_command = !current_valid || a_toggle != current_toggle;
-  assign b_go = a_valid && beat_fill != 2'd2 && command_fill != 2'd2 && !(generator_busy && new_command);
+  // Only an index beat can push a command, so a full command FIFO holds back index beats alone. Holding
+  // stream beats as well deadlocks when malformed commands fill the FIFO behind a command still reading.
+  assign b_go = a_valid && beat_fill != 2'd2 && (!a_index || command_fill != 2'd2) && !(generator_busy && new_command);
   assign feedback_match = current_valid && active_valid && current_toggle == active_toggle;
 
   // State as seen by the beat in stage B, fresh for a new command.

@@ -210,6 +210,7 @@ module tce_tb;
       "latency":  test_latency();
       "errors":   test_errors();
       "resets":   test_resets();
+      "queue":    test_queue();
       default:    report_failure($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

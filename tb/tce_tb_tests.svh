@@ -920,6 +920,22 @@
     irq_expected = 4'd0;
   endtask
 
+  // MALFORMED EXPANDS BEHIND A WELL-FORMED ONE
+
+  // Three malformed expands are taken while the expand ahead of them still waits for its stream data.
+  task automatic test_queue();
+    logic [255:0] blocks [$];
+
+    cycle_limit = cycle + 20000;
+    make_blocks(blocks, 64, 2, 1'b0);
+    void'(preload(32'h7000_0000, 32'h7800_0000, blocks, 1'b0));
+    void'(expand(32'h7000_0000, 32'h7800_0000, 10, 20, 1'b0));
+    for (int n = 0; n < 3; n++) begin
+      void'(expand(32'h7000_0000, 32'h7800_0000, 0, 0, 1'b0));
+    end
+    wait_idle();
+  endtask
+
   // RESETS
 
   task automatic test_resets();
