@@ -95,7 +95,7 @@ First review
      - Reset ORed into every gate enable. Port valid and ready registers and
        synchronizers reset asynchronously.
      - run ``test=resets``; four-state power-up simulation
-     - closed: run ``resets`` passes; power-up check to be rerun after the burst-length reset
+     - partly: run ``resets`` passes; the power-up check still finds ``axi_arlen`` unknown until the first read (listed)
 
    * - 10
      - An SLVERR beat of all ones reads as widths of 15, an end entry past
@@ -225,3 +225,20 @@ Second review
        taken at the first stream read.
      - bench assertion and figure ``hit_address_cycles``
      - closed: figure taken at the first stream read, ready pulse asserted
+
+Found in testing
+----------------
+
+Faults that no review case named, found by the testbench or the project's own
+checks, and their state:
+
+* An expand completion could pass its last blocks while ``dma_out`` stalled.
+  The DMA port now holds the completion until those blocks have left (all
+  runs).
+* Three malformed expands taken behind an expand that still waited for its
+  stream data filled the command FIFO and hung the engine. A full command FIFO
+  now holds back index beats only (run ``queue``).
+* The hit bound could not hold while the NoC held back a read address. The
+  interface note now counts those cycles apart (run ``latency``).
+* ``axi_awlen`` and ``axi_arlen`` were unknown after reset. ``axi_awlen`` is
+  reset. ``axi_arlen`` is still open and listed.

@@ -1,0 +1,28 @@
+Runs
+====
+
+One row for each run that decided something. WNS and hold are the worst
+setup slack at the slow corner and the worst hold slack at the fast corner, in
+the ``func`` mode, from the flow's own timing (extracted parasitics from the
+routed stages on). Overflow is the global router's count of gcell edges over
+their derated capacity; none was over the real track count. Area is the
+standard-cell area without fill and taps. The SRAM macros have typical views
+only, so every slack on their paths is an estimate.
+
+=== ======== ==== ============ ========= ======= ========= ====== ========== ======================
+#   Commit   Rev  Stage        WNS (ps)  Hold    Overflow  DRC    Area um2   Record
+=== ======== ==== ============ ========= ======= ========= ====== ========== ======================
+1   822e89e base  placement    +41.3     ideal   0         0      13,278     ``trial_netlist.rst``
+                  (plan's                clocks                   (84.9%)
+                  outline)
+2   dfd876d base  final        +15.9     +10.7   158       0      13,225     ``first_full_pass.rst``
+                                                                  (48.2%)
+3   dfd876d zm    final        +24.4     +7.0    166       0      see record ``first_full_pass.rst``
+4   dfd876d base  sign-off     see record                                    ``first_full_pass.rst``
+5   e29c46c base  final        +21.4     +5.3    158       0      see record ``first_full_pass.rst``
+6   e29c46c zm    final        +28.6     +9.0    180       0      see record ``first_full_pass.rst``
+=== ======== ==== ============ ========= ======= ========= ====== ========== ======================
+
+Rows 5 and 6 rebuild rows 2 and 3 from the stitching stage on, after the fixes
+that the sign-off run of row 4 called for. Their RTL is that of dfd876d with
+the header cache's one-hot assertion, which adds no logic.
