@@ -79,15 +79,23 @@ module tce_rd_axi
     end
   end
 
+  // The burst length is a control output: reset, and loaded only with a request, so that
+  // axi_arlen is known from reset on.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      address_len <= 3'd0;
+    end else if (address_free && (spare_valid || request_take)) begin
+      address_len <= spare_valid ? spare_len : request_len;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (address_free) begin
       if (spare_valid) begin
         address_beat <= spare_beat;
-        address_len <= spare_len;
         address_id <= spare_id;
       end else begin
         address_beat <= request_beat;
-        address_len <= request_len;
         address_id <= request_id;
       end
       address_cache <= arcache;

@@ -104,7 +104,7 @@
     StreamImage image;
     real expand_bytes;
 
-    cycle_limit = cycle + 40000;
+    cycle_limit = cycle + 80000;
     reg_write(REG_IRQ_ENABLE, 32'h0000_0003);
 
     // long compress
@@ -122,10 +122,11 @@
     reg_expect(REG_STATUS, 32'h3, 32'h0);
     expand_bytes = ratio(long_expand.bytes_read, long_expand.count);
 
-    // incompressible stream at 200 ns
-    make_blocks(blocks, 1024, 1, 1'b0);
+    // incompressible stream at 200 ns, long enough that the first index round trip, in which
+    // only index beats flow, is a small part of the measured span
+    make_blocks(blocks, 4096, 1, 1'b0);
     image = preload(32'h2000_0000, 32'h2800_0000, blocks, 1'b0);
-    wide_expand = expand(32'h2000_0000, 32'h2800_0000, 0, 1024, 1'b0);
+    wide_expand = expand(32'h2000_0000, 32'h2800_0000, 0, 4096, 1'b0);
     wait_idle();
 
     // short expands on cached lines

@@ -287,7 +287,7 @@
      memory.load(stream_addr, index_addr, image);
      return image;
    endfunction
-@@ -368,8 +368,8 @@
+@@ -369,8 +369,8 @@
    logic [255:0] vector_out [512];
  
    // model against one case
@@ -298,7 +298,7 @@
      logic [255:0] raw [$];
      StreamImage   image;
      ExpandCmd     command;
-@@ -382,7 +382,7 @@
+@@ -383,7 +383,7 @@
        for (int k = 0; k < blocks; k++) begin
          raw.push_back(vector_raw[k]);
        end
@@ -307,7 +307,7 @@
        if (image.length() != length) begin
          report_failure($sformatf("case %s: model stream of %0d nibbles, vectors %0d", name, image.length(), length));
          mismatches++;
-@@ -414,6 +414,7 @@
+@@ -415,6 +415,7 @@
      end
      command = new();
      command.fp8 = fp8;
@@ -315,7 +315,7 @@
      command.first = 30'(first);
      command.count = count;
      command.stream_addr = stream_addr;
-@@ -437,8 +438,9 @@
+@@ -438,8 +439,9 @@
      logic [31:0]  stream_addr;
      logic [31:0]  index_addr;
      int           cases;
@@ -326,7 +326,7 @@
  
      cycle_limit = cycle + 30000;
      foreach (case_table[n]) begin
-@@ -453,14 +455,11 @@
+@@ -454,14 +456,11 @@
        report_failure($sformatf("cases.hex holds %0d cases, the bench names %0d", cases, $size(case_names)));
      end
  
@@ -343,7 +343,7 @@
        path = {"tests/cases/", case_names[n]};
        if (case_table[8 * n] == 32'd0) begin
          $readmemh({path, "_raw.hex"}, vector_raw);
-@@ -468,7 +467,7 @@
+@@ -469,7 +468,7 @@
        $readmemh({path, "_stream.hex"}, vector_stream);
        $readmemh({path, "_index.hex"}, vector_index);
        $readmemh({path, "_out.hex"}, vector_out);
@@ -352,7 +352,7 @@
                           int'(case_table[8 * n + 4]), int'(case_table[8 * n + 5]), int'(case_table[8 * n + 6]),
                           case_table[8 * n + 7][2:0], stream_addr, index_addr);
  
-@@ -478,39 +477,106 @@
+@@ -479,39 +478,106 @@
          for (int k = 0; k < int'(case_table[8 * n + 3]); k++) begin
            blocks.push_back(vector_raw[k]);
          end
@@ -475,7 +475,7 @@
      check_counters();
      check_cache_counters();
      check_interrupts(4'b1111);
-@@ -774,7 +840,6 @@
+@@ -775,7 +841,6 @@
      reg_write(REG_IRQ_ENABLE, 32'h0000_000c);
  
      // malformed compress commands
@@ -483,7 +483,7 @@
      expect_malformed_compress(32'h8000_0000, 32'h8800_0000, 0, 1'b0);
      expect_malformed_compress(32'h8000_0080, 32'h8800_0000, 3, 1'b0);
      expect_malformed_compress(32'h8000_0000, 32'h8800_0004, 3, 1'b0);
-@@ -797,7 +862,6 @@
+@@ -798,7 +863,6 @@
      wait_idle();
  
      // malformed expand commands
