@@ -108,12 +108,14 @@ def canonical(master, models):
     return f"{match.group(1)}_ASAP7_75t_R"
 
 
-# Walks back through buffers and inverters, and counts the inversions.
+# Walks back through buffers and inverters, and counts the inversions. The net it starts from
+# is not tested against stop, because an output port can itself be driven by a port buffer.
 def trace_back(net, netlist, drivers, stop):
     inversions = 0
+    start = net
     while True:
         net = netlist.aliases.get(net, net)
-        if stop(net) or net not in drivers:
+        if (net != start and stop(net)) or net not in drivers:
             return net, inversions
         cell, _ = drivers[net]
         master, pins = netlist.cells[cell]
