@@ -10,3 +10,7 @@ SIM_RUN = poppy sim
 
 # EQUIVALENCE
 EQUIV_RUN = THREADS=$(THREADS) tools/equiv.sh
+
+# PROJECT CHECKS
+# Runs a file list in the simulator, four-state, as rtl or as a gate netlist.
+SIM_CHECK = tools/sim_check.sh
