@@ -139,7 +139,7 @@ test-model-tests:
 	python3 -m pytest -q model tests
 
 test-bench:
-	signoff run signoff/tce.toml --only lock,design,bench,mutants
+	signoff run signoff/tce.toml --only lock,design,bench,coverage,mutants
 
 test-flow: place
 
@@ -149,11 +149,35 @@ test-early-signoff: early
 
 test-layout-check: check-layout
 
+# PROJECT CHECKS
+# Checks that sign-off does not make: the RTL from power-up in four states (an expand included), a
+# pattern shifted through every scan chain of the placed and the routed netlist, and the routed layout
+# against the floorplan's rules, the drop's also against the base's macros, keep-out and pins.
+.PHONY: checks check-power-up check-scan check-final-layout
+checks: check-power-up check-scan check-final-layout
+
+check-power-up: $(if $(SRC),build/zm/src/design.json)
+	python3 scripts/power_up.py --design $(SRC)design.json --macros tb/models --work $(B)/power_up \
+	  --simulate "$(SIM_CHECK) rtl"
+
+check-scan: $(PLACED).v $(B)/11_final.v
+	python3 scripts/scan_shift.py $(PLACED).v --work $(B)/scan_shift_placed --simulate "$(SIM_CHECK) gate"
+	python3 scripts/scan_shift.py $(B)/11_final.v --work $(B)/scan_shift_final --simulate "$(SIM_CHECK) gate"
+
+check-final-layout: $(B)/11_final.def
+	python3 scripts/check_floorplan.py $(B)/11_final.def $(if $(filter zm,$(REV)),--reference build/base/11_final.def)
+
 # SIGN-OFF
-# Whole runs take most of the machine's memory, so the two revisions run one after the other.
+# Whole runs take most of the machine's memory, so the two revisions run one after the other. The base
+# comes first, because the drop's layout check compares against it.
+# Every check runs even after an earlier one failed, and the target fails if any did.
 signoff:
-	$(MAKE) final REV=base
-	signoff run signoff/tce.toml > build/base/logs/signoff.log 2>&1
-	$(MAKE) final REV=zm
-	mkdir -p build/zm/logs
-	signoff run signoff/tce_zm.toml > build/zm/logs/signoff.log 2>&1
+	@failed=0; \
+	for rev in base zm; do \
+	  config=signoff/$$( [ $$rev = base ] && echo tce || echo tce_zm ).toml; \
+	  $(MAKE) --no-print-directory final REV=$$rev || exit 1; \
+	  $(MAKE) --no-print-directory -k checks REV=$$rev || failed=1; \
+	  signoff run $$config --record > build/$$rev/logs/signoff.log 2>&1 || failed=1; \
+	  tail -n 3 build/$$rev/logs/signoff.log; \
+	done; \
+	exit $$failed
