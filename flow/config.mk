@@ -17,7 +17,7 @@ export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*
 # FLOORPLAN
 # The outline is sized for the drop's scan-inserted netlist (build/zm/3_scan.def, standard
 # cells without taps), and is the same for both revisions.
-export FP_CELL_AREA_UM2 = 13170
+export FP_CELL_AREA_UM2 = 13249
 export FP_UTILIZATION = 0.48
 # Placement repair and the scan enable tree add to the scan netlist, about 15% at most.
 export FP_UTILIZATION_CEILING = 0.55

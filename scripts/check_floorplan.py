@@ -373,7 +373,7 @@ def check_chains(check, design, masters, chain_count):
     def is_repeater(instance):
         master = master_of(instance)
         signal = [pin for pin in master["pins"] if pin not in ("VDD", "VSS")]
-        return len(signal) == 2 and components[instance]["master"].startswith(("BUF", "INV", "HB"))
+        return len(signal) == 2 and components[instance]["master"].startswith(("BUF", "INV", "CKINV", "HB"))
 
     def clock_root(net, depth=0):
         while net and depth < 64:

@@ -82,7 +82,7 @@ def kind_of(master):
     base = FLAVOR.match(master).group(1) if FLAVOR.match(master) else master
     if re.match(r"SDF[HL]x\d", base):
         return "scan"
-    if re.match(r"INVx", base):
+    if re.match(r"(INVx|CKINVDCx)", base):
         return "inverter"
     if re.match(r"(BUFx|HB\dx)", base):
         return "buffer"
