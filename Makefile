@@ -171,13 +171,14 @@ check-final-layout: $(B)/11_final.def
 # Whole runs take most of the machine's memory, so the two revisions run one after the other. The base
 # comes first, because the drop's layout check compares against it.
 # Every check runs even after an earlier one failed, and the target fails if any did.
+SIGNOFF_CORES ?= 8
 signoff:
 	@failed=0; \
 	for rev in base zm; do \
 	  config=signoff/$$( [ $$rev = base ] && echo tce || echo tce_zm ).toml; \
 	  $(MAKE) --no-print-directory final REV=$$rev || exit 1; \
 	  $(MAKE) --no-print-directory -k checks REV=$$rev || failed=1; \
-	  signoff run $$config --record > build/$$rev/logs/signoff.log 2>&1 || failed=1; \
+	  signoff run $$config --record -j $(SIGNOFF_CORES) > build/$$rev/logs/signoff.log 2>&1 || failed=1; \
 	  tail -n 3 build/$$rev/logs/signoff.log; \
 	done; \
 	exit $$failed
