@@ -219,12 +219,12 @@ derives the rest.
 ==================================== ===========================================
 Item                                 Value
 ==================================== ===========================================
-drop scan netlist, standard cells    13,170 um2 (80,321 cells)
-free area at 48%                     27,438 um2
+drop scan netlist, standard cells    13,249 um2 (80,698 cells, taps excluded)
+free area at 48%                     27,602 um2
 macros                               8,977 um2 (ten macros)
 keep-out                             20 x 20 um, rounded out to the row grid
-core                                 218.754 x 168.210 um (36,797 um2), 1.30:1
-die                                  223.074 x 172.530 um
+core                                 219.240 x 168.750 um (36,997 um2), 1.30:1
+die                                  223.560 x 173.070 um (38,691 um2)
 ==================================== ===========================================
 
 * The keep-out at the northeast corner is a hard placement blockage and a

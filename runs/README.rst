@@ -21,8 +21,17 @@ only, so every slack on their paths is an estimate.
 4   dfd876d base  sign-off     see record                                    ``first_full_pass.rst``
 5   e29c46c base  final        +21.4     +5.3    158       0      see record ``first_full_pass.rst``
 6   e29c46c zm    final        +28.6     +9.0    180       0      see record ``first_full_pass.rst``
+7   d7e1477 base  final        +28.2     +6.3    140       0      13,291     ``freeze_pass.rst``
+                                                                  (48.1%)
+8   d7e1477 zm    final        +25.4     +8.6    149       0      14,282     ``freeze_pass.rst``
+                                                                  (51.7%)
+9   d7e1477 base  sign-off     +35.9     +6.6                     13,292     ``freeze_pass.rst``
+                  (not
+                  recorded)
 === ======== ==== ============ ========= ======= ========= ====== ========== ======================
 
 Rows 5 and 6 rebuild rows 2 and 3 from the stitching stage on, after the fixes
 that the sign-off run of row 4 called for. Their RTL is that of dfd876d with
-the header cache's one-hot assertion, which adds no logic.
+the header cache's one-hot assertion, which adds no logic. Rows 7 to 9 use the
+frozen RTL (2327ac7) and the outline sized from its drop netlist. The slack of
+row 9 is sign-off's own, over every mode and corner.

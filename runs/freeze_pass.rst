@@ -1,0 +1,98 @@
+Frozen RTL, both revisions to sign-off
+======================================
+
+The RTL was frozen at commit 2327ac7, after the power-up check had found
+``axi_arlen`` unknown until the first read. The outline was then sized again
+from the drop's scan-inserted netlist, and both revisions were taken through
+the whole flow (``make final``, 5 threads each, side by side, about 12 minutes
+each) from that outline.
+
+Outline
+-------
+
+The drop's scan netlist (``build/zm/3_scan.def``) holds 13,249 um2 of standard
+cells without taps, against 13,187 um2 before the freeze. At 48% of the free
+area and 1.3:1 that gives the outline below, the same for both revisions
+(``scripts/floorplan.py``; ``check_floorplan.py --reference`` passes on the
+placed and the routed drop).
+
+=================== ====================== =========
+Item                Width x height         Area
+=================== ====================== =========
+die                 223.560 x 173.070 um   38,692 um2
+core                219.240 x 168.750 um   36,997 um2
+free area           core less macros and   27,614 um2
+                    keep-out
+=================== ====================== =========
+
+Flow results
+------------
+
+================================ ============ ============
+Figure                           Base         Zero-mask
+================================ ============ ============
+cells after synthesis            74,394       80,708
+registers                        17,615       18,382
+scan netlist cell area           12,285 um2   13,249 um2
+cell area at placement           12,698 um2   13,686 um2
+utilization at placement         46.0%        49.6%
+hold buffers after the tree      3,925        3,526
+hold buffers, routed             4,747        4,555
+clk skew, slow / fast            21.9 / 19.6  22.5 / 19.4 ps
+clk insertion, slow (mean)       214 ps       223 ps
+reg_clk to clk at the crossings  -11.8 to     -21.8 to
+(slow)                           -1.6 ps      -3.1 ps
+global-route overflow, derated   140 edges    149 edges
+router markers                   0            0
+routed ECO                       no change    no change
+routed setup WNS, slow           +28.2 ps     +25.4 ps
+routed hold WNS, fast            +6.3 ps      +8.6 ps
+cells without fill and taps      86,108       92,952
+utilization, routed              48.1%        51.7%
+SLVT share, routed               4.1%         4.8%
+================================ ============ ============
+
+The clock figures come from ``flow/timing.tcl`` (``build/REV/reports/
+11_final_clock.txt``), the utilization and SLVT share from
+``scripts/check_floorplan.py`` on ``11_final.def``. The placement rows
+count the placed netlist (``6_place.def``), which already holds
+the scan-enable tree and placement repair; the scan netlist row counts
+``3_scan.def`` without taps.
+
+Project checks
+--------------
+
+``make checks`` passed on both revisions: the power-up check in four states
+(an expand of seven blocks included), the scan shift through all 16 chains of
+the placed and the routed netlist (17,567 flops in the base, 18,334 in the
+drop), and the routed layout check with the drop against the base. The first
+run of the scan check on the routed netlists failed on good chains: the trace
+started at the output port, which the routed netlist drives through a port
+buffer, and did not pass through the clock inverters that repair had put
+into one chain of the drop. Both were fixed in the scripts.
+
+Sign-off of the base
+--------------------
+
+A whole ``signoff run signoff/tce.toml -j 8`` on this layout took 68 minutes.
+Every check passed except three that only asked for their pending rows to be
+removed (rtl, gatesim and the fetch goal now pass), and record, which needs a
+recorded run:
+
+::
+
+  PASS  slack        48 of 48 items passed, 1121 s
+  PASS  drc          3 of 3 items passed, 2776 s
+  PASS  mutants      2 of 2 items passed, 2877 s
+  FAIL  goals        4 of 5 items passed, 0 s
+          fail pending/fetch_share_of_bound: nothing fails under the pending row
+          tce:goals:fetch_share_of_bound: remove the row
+  figures: ... fetch_share_of_bound=0.95854 expand_share_of_target=1.0131
+  setup_slack_ns=0.035895 hold_slack_ns=0.006638 power_mw=70.605
+  SIGNOFF FAIL tce (not signed off): 25 passed; failed: gatesim, rtl, goals;
+  open: record
+
+The timing audit behind clocks, sdc, constrained and exceptions ran for about
+50 minutes, longer than any other check, most of it in checks one port at a
+time. Sign-off reads setup 7.7
+ps better and hold 0.3 ps better than the flow's own extracted timing.
