@@ -26,7 +26,7 @@ File                        Content
 ``constraints/*.sdc``       constraints of the ``func`` and ``shift`` modes
 =========================== ===================================================
 
-Both revisions have the same outline (223.074 x 172.530 um die), keep-out,
+Both revisions have the same outline (223.560 x 173.070 um die), keep-out,
 macro placement and pin positions. The floorplan check
 (``scripts/check_floorplan.py --reference``) compares them.
 
@@ -42,7 +42,10 @@ Clocks and resets
   port must be reset with it.
 * In scan shift both clock pins run at 10 ns from the tester, ``scan_en`` is 1
   and both resets are held high. The sixteen chains run from ``scan_in[i]`` to
-  ``scan_out[i]``. Chain 15 holds the ``reg_clk`` flops. The chains invert.
+  ``scan_out[i]``. Chain 15 holds the ``reg_clk`` flops. The scan flops have
+  only an inverted output, so whether a chain inverts depends on its length
+  and on the inverters between its flops. ``make check-scan`` prints each
+  chain's length and inversion.
 
 Pins and budgets
 ----------------

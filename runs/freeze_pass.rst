@@ -81,6 +81,7 @@ recorded run:
 
 ::
 
+  PASS  coverage     3 of 3 items passed, 420 s
   PASS  slack        48 of 48 items passed, 1121 s
   PASS  drc          3 of 3 items passed, 2776 s
   PASS  mutants      2 of 2 items passed, 2877 s
@@ -91,6 +92,12 @@ recorded run:
   setup_slack_ns=0.035895 hold_slack_ns=0.006638 power_mw=70.605
   SIGNOFF FAIL tce (not signed off): 25 passed; failed: gatesim, rtl, goals;
   open: record
+
+Coverage over all bench runs was 99.87% of lines (1,530 of 1,532) and 99.71%
+of branches (697 of 699), with nothing excluded. What is left is the
+read sorter's cut of a generated index read to the room left in the length
+FIFO (``tce_rd_sort.sv``, lines 411 and 412), and an install that waits in its
+write state with no write granted (``tce_hdr_cache.sv``, line 103).
 
 The timing audit behind clocks, sdc, constrained and exceptions ran for about
 50 minutes, longer than any other check, most of it in checks one port at a
