@@ -81,7 +81,8 @@
       "+test=errors",
       "+test=resets",
       "+test=zmask",
-      "+test=queue"
+      "+test=queue",
+      "+test=order"
     ]
   },
   "spec": "doc/interface.rst",

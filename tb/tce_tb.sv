@@ -211,6 +211,7 @@ module tce_tb;
       "errors":   test_errors();
       "resets":   test_resets();
       "queue":    test_queue();
+      "order":    test_order();
       default:    report_failure($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

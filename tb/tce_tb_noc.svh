@@ -33,6 +33,8 @@
   int          attr_cycle = 0;
   logic        id_mode = 1'b0;          // CTRL.READ_ID_PER_TAG as written
   int          id_mode_cycle = 0;
+  int          id_reset_cycle = -1;     // register reset out of the per-tag mode, -1 if none is watched
+  int          reads_after_reset = 0;
 
   int          line_arrival [logic [31:0]];  // last clean return of each line
   int          clear_low = 0;                // last cache clear, earliest
@@ -364,9 +366,44 @@
     return newest;
   endfunction
 
+  // reads raised up to 16 cycles after the register reset count as raised before it
+  function automatic int reads_before_reset();
+    int count;
+    count = 0;
+    foreach (reads[n]) begin
+      if (reads[n].rise_cycle <= id_reset_cycle + 16) begin
+        count++;
+      end
+    end
+    if (ar_seen && ar_rise <= id_reset_cycle + 16) begin
+      count++;
+    end
+    return count;
+  endfunction
+
+  // After a register reset in the per-tag mode the engine holds every new read until the reads from before the
+  // reset are back, and then issues it with ID 0.
+  task automatic check_read_after_reset();
+    int earlier;
+    if (id_reset_cycle < 0 || cycle <= id_reset_cycle + 16) begin
+      return;
+    end
+    reads_after_reset++;
+    earlier = reads_before_reset();
+    if (earlier > 0) begin
+      report_failure($sformatf("read 0x%08h id %0d raised %0d cycles after the register reset with %0d reads from before it outstanding",
+                               axi_araddr, axi_arid, cycle - id_reset_cycle, earlier));
+    end
+    if (axi_arid !== 5'd0) begin
+      report_failure($sformatf("read 0x%08h id %0d raised %0d cycles after the register reset returned the mode to one ID",
+                               axi_araddr, axi_arid, cycle - id_reset_cycle));
+    end
+  endtask
+
   task automatic read_request_seen();
     ExpandCmd owner;
     logic fresh;
+    check_read_after_reset();
     owner = read_owner(axi_araddr, int'(axi_arlen[2:0]) + 1);
     ar_owner = owner;
     ar_index = 1'b0;
@@ -448,6 +485,7 @@
     burst.beats = int'(axi_arlen[2:0]) + 1;
     burst.sent = 0;
     burst.index = ar_index;
+    burst.rise_cycle = ar_rise;
     burst.ready_cycle = cycle + int'($urandom_range(latency_high, latency_low));
     reads.push_back(burst);
     if (reads.size() > tce_pkg::READ_TAGS) begin

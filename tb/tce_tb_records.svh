@@ -98,6 +98,7 @@
     int          beats;
     int          sent;
     bit          index;
+    int          rise_cycle;
     int          ready_cycle;
   endclass
 

@@ -1046,3 +1046,110 @@
       report_failure($sformatf("STATUS 0x%08h while idle", value));
     end
   endtask
+
+  // READ ID MODE ACROSS A REGISTER RESET
+
+  function automatic int per_tag_reads(logic index);
+    int count;
+    count = 0;
+    foreach (reads[n]) begin
+      if (reads[n].id != 5'd0 && reads[n].index == index) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // STATUS bit 2 must still show the per-tag mode while any read from before the reset is out.
+  task automatic check_mode_in_effect(output logic per_tag);
+    logic [31:0] value;
+    reg_read(REG_STATUS, value);
+    per_tag = value[2];
+    if (value[2] !== 1'b1 && reads_before_reset() > 0) begin
+      report_failure($sformatf("STATUS 0x%08h shows one read ID with %0d reads from before the register reset outstanding",
+                               value, reads_before_reset()));
+    end
+  endtask
+
+  task automatic test_order();
+    logic [255:0] blocks [$];
+    ExpandCmd     long_expand;
+    logic         per_tag;
+    int           give_up;
+    int           polls;
+
+    cycle_limit = cycle + 40000;
+    make_blocks(blocks, 1600, 2, 1'b0);
+    void'(preload(32'hd000_0000, 32'hd800_0000, blocks, 1'b0));
+    reg_write(REG_AXI_ATTR, 32'h0000_2a51);
+    reg_write(REG_IRQ_ENABLE, 32'h0000_000f);
+    reg_write(REG_CTRL, 32'h0000_0001);
+    wait_cycles(16);
+    reg_expect(REG_STATUS, 32'h4, 32'h4);
+
+    // long expand, per-tag reads returned out of order
+    reorder = 1'b1;
+    latency_low = 200;
+    latency_high = 600;
+    long_expand = expand(32'hd000_0000, 32'hd800_0000, 0, 1600, 1'b0);
+
+    // reset once blocks flow and several tags are out
+    give_up = cycle + 8000;
+    while (long_expand.delivered < 100 || per_tag_reads(1'b0) < 4 || reads.size() < 8) begin
+      @(posedge clk);
+      if (cycle > give_up) begin
+        report_failure($sformatf("expand %0d never had 8 reads out after 100 blocks: %s", long_expand.id, pending_work()));
+        finish_run();
+      end
+    end
+    register_reset_assert();
+    id_reset_cycle = cycle;
+    reads_after_reset = 0;
+    $display("NOTE register reset at block %0d of %0d with %0d index and %0d stream reads out on tags other than 0",
+             long_expand.delivered, long_expand.count, per_tag_reads(1'b1), per_tag_reads(1'b0));
+    repeat (3) @(posedge reg_clk);
+    register_reset_release();
+
+    // the old mode holds while its reads are out
+    check_mode_in_effect(per_tag);
+    if (!per_tag) begin
+      report_failure("STATUS showed one read ID at the first read after the register reset");
+    end
+    reg_expect(REG_CTRL, 32'hffff_ffff, 32'h0);
+    reg_expect(REG_AXI_ATTR, 32'hffff_ffff, 32'h0000_0303);
+    reg_expect(REG_IRQ_ENABLE, 32'hffff_ffff, 32'h0);
+    reg_expect(REG_IRQ_STATUS, 32'hffff_ffff, 32'h0);
+    reg_expect(REG_ID, 32'hffff_ffff, 32'h5443_4501);
+
+    // then one ID
+    polls = 0;
+    while (per_tag && polls < 300) begin
+      check_mode_in_effect(per_tag);
+      polls++;
+    end
+    if (per_tag) begin
+      report_failure($sformatf("STATUS still shows the per-tag mode %0d cycles after the register reset", cycle - id_reset_cycle));
+    end
+    wait_idle();
+    if (long_expand.delivered != long_expand.count || reads_after_reset == 0) begin
+      report_failure($sformatf("expand %0d delivered %0d of %0d blocks with %0d reads after the register reset",
+                               long_expand.id, long_expand.delivered, long_expand.count, reads_after_reset));
+    end
+    if (irq !== 1'b0) begin
+      report_failure("irq high with IRQ_ENABLE back at 0 after the register reset");
+    end
+
+    // later expands with one ID
+    for (int n = 0; n < 8; n++) begin
+      void'(expand(32'hd000_0000, 32'hd800_0000, $urandom_range(1500), $urandom_range(100, 1), 1'b0));
+    end
+    wait_idle();
+    $display("NOTE %0d reads after the register reset, all with ID 0", reads_after_reset);
+    id_reset_cycle = -1;
+    reorder = 1'b0;
+    latency_low = 213;
+    latency_high = 213;
+    check_counters();
+    check_cache_counters();
+    check_interrupts(4'b0011);
+  endtask
