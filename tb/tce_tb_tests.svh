@@ -581,7 +581,7 @@
 
     test_cache_set(6);
     test_cache_set(37);
-    test_cache_order(21);
+    test_cache_order();
     test_rewrite();
     test_stale_line();
     check_cache_counters();
@@ -624,56 +624,64 @@
 
   // The interface note leaves the replacement order free, so this checks the plan's order: tree pseudo-LRU, three bits
   // a set, moved by every hit and every install in that set. Another policy gives other hits here.
-  task automatic test_cache_order(int set);
+  task automatic test_cache_order();
     logic [255:0] blocks [$];
-    logic [31:0]  stream_addr [7];
-    logic [31:0]  index_addr [7];
-    int           first [7];
-    int           lines [15] = '{0, 1, 2, 3, 2, 0, 4, 6, 5, 4, 5, 2, 0, 1, 3};
-    ExpandCmd     command;
+    int           lines [14] = '{0, 1, 2, 3, 2, 0, 4, 5, 4, 5, 2, 0, 1, 3};
+    int           line;
+    int           set;
+    ExpandCmd     commands [64];
+    string        seen [64];
+    string        expected;
     logic [31:0]  hits_before;
     logic [31:0]  miss_before;
     logic [31:0]  hits_after;
     logic [31:0]  miss_after;
-    string        names;
-    string        seen;
-    string        expected;
 
-    // lines A to F in the set, from two streams, and G in the next set
+    cycle_limit = cycle + 60000;
     make_blocks(blocks, 1024, 2, 1'b0);
     void'(preload(32'h6300_0000, 32'h6b00_0000, blocks, 1'b0));
-    for (int line = 0; line < 7; line++) begin
-      stream_addr[line] = (line == 4 || line == 5) ? 32'h6300_0000 : 32'h6000_0000;
-      index_addr[line] = (line == 4 || line == 5) ? 32'h6b00_0000 : 32'h6800_0000;
-      first[line] = 8 * set + 512 * (line % 4) + 1;
-    end
-    first[6] = 8 * (set + 1) + 1;
-
+    latency_low = 24;
+    latency_high = 24;
     reg_write(REG_CTRL, 32'h0000_0002);
     wait_cycles(8);
     reg_read(REG_CACHE_HITS, hits_before);
     reg_read(REG_CACHE_MISS, miss_before);
 
-    // Ways 0 to 3 filled, hits on ways 2 and 0, E replaces way 3 and F way 1. G, in another set, moves nothing here.
-    names = "";
-    seen = "";
-    foreach (lines[n]) begin
-      command = expand(stream_addr[lines[n]], index_addr[lines[n]], first[lines[n]], 1, 1'b0);
-      wait_idle();
-      names = $sformatf("%s%c", names, 8'h41 + 8'(lines[n]));
-      seen = {seen, command.hit ? "h" : "m"};
+    // Lines A to D of each set come from one stream and E and F from another. Ways 0 to 3 are filled, ways 2 and 0
+    // hit, then E replaces way 3 and F way 1. Every set takes each step before the next one starts, in the
+    // opposite order of sets on every other step, so an install touching another set's bits changes its hits.
+    foreach (seen[n]) begin
+      seen[n] = "";
     end
-    expected = "mmmmhhmmmhhhhmm";
-    if (seen != expected) begin
-      report_failure($sformatf("header cache sets %0d and %0d: lines %s gave %s, the pseudo-LRU order gives %s", set,
-                               set + 1, names, seen, expected));
+    foreach (lines[step]) begin
+      line = lines[step];
+      for (int n = 0; n < 64; n++) begin
+        set = step[0] ? 63 - n : n;
+        commands[set] = expand((line == 4 || line == 5) ? 32'h6300_0000 : 32'h6000_0000,
+                               (line == 4 || line == 5) ? 32'h6b00_0000 : 32'h6800_0000,
+                               8 * set + 512 * (line % 4) + 1, 1, 1'b0);
+      end
+      wait_idle();
+      foreach (commands[n]) begin
+        seen[n] = {seen[n], commands[n].hit ? "h" : "m"};
+      end
+    end
+
+    expected = "mmmmhhmmhhhhmm";
+    foreach (seen[n]) begin
+      if (seen[n] != expected) begin
+        report_failure($sformatf("header cache set %0d: lines ABCDCAEFEFCABD gave %s, the pseudo-LRU order gives %s", n,
+                                 seen[n], expected));
+      end
     end
     reg_read(REG_CACHE_HITS, hits_after);
     reg_read(REG_CACHE_MISS, miss_after);
-    if (hits_after - hits_before !== 32'd6 || miss_after - miss_before !== 32'd9) begin
-      report_failure($sformatf("CACHE_HITS rose by %0d and CACHE_MISS by %0d, the pseudo-LRU order gives 6 and 9",
+    if (hits_after - hits_before !== 32'd384 || miss_after - miss_before !== 32'd512) begin
+      report_failure($sformatf("CACHE_HITS rose by %0d and CACHE_MISS by %0d, the pseudo-LRU order gives 384 and 512",
                                hits_after - hits_before, miss_after - miss_before));
     end
+    latency_low = 213;
+    latency_high = 213;
   endtask
 
   // one buffer rewritten twice

@@ -475,7 +475,7 @@
      check_counters();
      check_cache_counters();
      check_interrupts(4'b1111);
-@@ -830,7 +896,6 @@
+@@ -838,7 +904,6 @@
      reg_write(REG_IRQ_ENABLE, 32'h0000_000c);
  
      // malformed compress commands
@@ -483,7 +483,7 @@
      expect_malformed_compress(32'h8000_0000, 32'h8800_0000, 0, 1'b0);
      expect_malformed_compress(32'h8000_0080, 32'h8800_0000, 3, 1'b0);
      expect_malformed_compress(32'h8000_0000, 32'h8800_0004, 3, 1'b0);
-@@ -853,7 +918,6 @@
+@@ -861,7 +926,6 @@
      wait_idle();
  
      // malformed expand commands
