@@ -11,6 +11,9 @@
   int   ar_hold = 0;             // cycles without axi_arready after each expand is accepted
   int   ar_hold_until = 0;
   int   ar_stalls = 0;           // cycles with axi_arvalid high and axi_arready low
+  logic [31:0] slow_low = 32'hffff_ffff;  // reads from this range take slow_latency cycles
+  logic [31:0] slow_high = 32'h0000_0000;
+  int   slow_latency = 0;
 
   // NOC STATE
 
@@ -35,6 +38,8 @@
   int          id_mode_cycle = 0;
   int          id_reset_cycle = -1;     // register reset out of the per-tag mode, -1 if none is watched
   int          reads_after_reset = 0;
+  logic [4:0]  last_arid = 5'd0;
+  logic [4:0]  slow_arid = 5'd0;
 
   int          line_arrival [logic [31:0]];  // last clean return of each line
   int          clear_low = 0;                // last cache clear, earliest
@@ -487,6 +492,11 @@
     burst.index = ar_index;
     burst.rise_cycle = ar_rise;
     burst.ready_cycle = cycle + int'($urandom_range(latency_high, latency_low));
+    if (axi_araddr >= slow_low && axi_araddr <= slow_high) begin
+      burst.ready_cycle = cycle + slow_latency;
+      slow_arid = axi_arid;
+    end
+    last_arid = axi_arid;
     reads.push_back(burst);
     if (reads.size() > tce_pkg::READ_TAGS) begin
       report_failure($sformatf("%0d reads outstanding, more than %0d tags", reads.size(), tce_pkg::READ_TAGS));

@@ -936,6 +936,8 @@
     void'(expand(32'h8300_0000, 32'h8c00_0000, 100, 100, 1'b0));
     wait_idle();
 
+    test_late_errors();
+
     // index range past the stream
     void'(expand(32'h8300_0000, 32'h8c00_0000, 590, 30, 1'b0));
 
@@ -953,6 +955,115 @@
     check_counters();
     check_cache_counters();
     check_interrupts(4'b1111);
+  endtask
+
+  // REORDER BUFFER ERROR FLAGS
+
+  // blocks of chunks 0 to k
+  function automatic int late_case_blocks(StreamImage image, int k);
+    int count;
+    count = 0;
+    while (image.entry[count + 1] <= 32'(512 * (k + 1))) begin
+      count++;
+    end
+    return count;
+  endfunction
+
+  // Command N reads chunks 0 to k of a stream of full-width blocks on consecutive tags. The read of chunk 1, on tag T,
+  // returns late with an error in beat 4 and leaves the reorder buffer by its bypass as the oldest tag. The first
+  // index read of command N + 1, on tag T + k, returns early with an error in beat 0 and waits in the buffer. Its
+  // beats must still leave with the error flag, which they would not if the late error were noted under their tag.
+  task automatic late_error_case(StreamImage image, int tag, int k);
+    error_range_t range;
+    int           count;
+    int           index_reads;
+    int           distance;
+    int           burners;
+
+    count = late_case_blocks(image, k);
+    index_reads = (4 * (count + 1) + 255) / 256;
+
+    // short expands of two or three reads move the next tag to T - 1 - index_reads
+    read_errors.delete();
+    burners = 0;
+    distance = (tag - 1 - index_reads - (int'(last_arid) + 1)) & 31;
+    while (distance != 0 && burners < 20) begin
+      void'(expand(32'h8600_0000, 32'h8f00_0000, distance[0] ? 63 : 100, 1, 1'b0));
+      wait_idle();
+      burners++;
+      distance = (tag - 1 - index_reads - (int'(last_arid) + 1)) & 31;
+    end
+
+    range.low = 32'h8500_0180;
+    range.high = 32'h8500_019f;
+    range.response = 2'b10;
+    read_errors.push_back(range);
+    range.low = 32'h8f00_0000;
+    range.high = 32'h8f00_001f;
+    range.response = 2'b11;
+    read_errors.push_back(range);
+    slow_latency = 60 + 8 * k;
+    void'(expand(32'h8500_0000, 32'h8e00_0000, 0, count, 1'b0));
+    void'(expand(32'h8600_0000, 32'h8f00_0000, 0, 48, 1'b0));
+    wait_idle();
+    if (slow_arid != 5'(tag)) begin
+      report_failure($sformatf("late read on tag %0d, meant for tag %0d at distance %0d", slow_arid, tag, k));
+    end
+  endtask
+
+  task automatic test_late_errors();
+    logic [255:0] blocks [$];
+    StreamImage   image;
+    error_range_t kept [$];
+    logic         covered [32];
+    int           cases;
+    int           natural;
+    int           tag;
+
+    make_blocks(blocks, 160, 1, 1'b0);
+    image = preload(32'h8500_0000, 32'h8e00_0000, blocks, 1'b0);
+    make_blocks(blocks, 256, 0, 1'b0);
+    void'(preload(32'h8600_0000, 32'h8f00_0000, blocks, 1'b0));
+    kept = read_errors;
+    cycle_limit = cycle_limit + 100000;
+    reg_write(REG_CTRL, 32'h0000_0001);
+    reorder = 1'b1;
+    latency_low = 20;
+    latency_high = 20;
+    slow_low = 32'h8500_0100;
+    slow_high = 32'h8500_01ff;
+
+    // one read to learn the next tag
+    void'(expand(32'h8600_0000, 32'h8f00_0000, 100, 1, 1'b0));
+    wait_idle();
+
+    // Every tag is taken at distances 1, 2, 4, 8 and 16, each case on the free tag nearest to the next one. A
+    // distance of one read cannot be made up by the short expands, so that tag waits for a later case.
+    cases = 0;
+    for (int k = 1; k <= 16; k *= 2) begin
+      foreach (covered[n]) begin
+        covered[n] = 1'b0;
+      end
+      for (int n = 0; n < 32; n++) begin
+        natural = int'(last_arid) + 2 + (4 * (late_case_blocks(image, k) + 1) + 255) / 256;
+        tag = natural;
+        while (covered[tag & 31] || tag == natural + 1) begin
+          tag++;
+        end
+        covered[tag & 31] = 1'b1;
+        late_error_case(image, tag & 31, k);
+        cases++;
+      end
+    end
+    $display("NOTE %0d cases of a late error bypassing the reorder buffer while a newer error waits", cases);
+
+    reg_write(REG_CTRL, 32'h0000_0000);
+    reorder = 1'b0;
+    latency_low = 213;
+    latency_high = 213;
+    slow_low = 32'hffff_ffff;
+    slow_high = 32'h0000_0000;
+    read_errors = kept;
   endtask
 
   // A completion event lasts one core cycle and is stretched for the register domain. Three malformed commands a side
