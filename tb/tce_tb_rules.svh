@@ -129,7 +129,9 @@
     reg_rst_n = 1'b0;
     attr_before = attr_now;
     attr_now = 15'h0303;
+    attr_cycle = cycle;
     id_mode = 1'b0;
+    id_mode_cycle = cycle;
     irq_expected = 4'd0;
   endtask
 
