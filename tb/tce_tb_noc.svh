@@ -40,6 +40,9 @@
   int          reads_after_reset = 0;
   logic [4:0]  last_arid = 5'd0;
   logic [4:0]  slow_arid = 5'd0;
+  int          slow_return = 0;         // first beat of the last slow read
+  logic [31:0] watch_address = 32'd0;   // a read of this address notes its cycle in watch_rise
+  int          watch_rise = 0;
 
   int          line_arrival [logic [31:0]];  // last clean return of each line
   int          clear_low = 0;                // last cache clear, earliest
@@ -409,6 +412,9 @@
     ExpandCmd owner;
     logic fresh;
     check_read_after_reset();
+    if (axi_araddr == watch_address) begin
+      watch_rise = cycle;
+    end
     owner = read_owner(axi_araddr, int'(axi_arlen[2:0]) + 1);
     ar_owner = owner;
     ar_index = 1'b0;
@@ -541,6 +547,9 @@
     logic [31:0] entry_address;
 
     burst = read_shown;
+    if (burst.sent == 0 && burst.address >= slow_low && burst.address <= slow_high) begin
+      slow_return = cycle;
+    end
     owner = burst.owner;
     address = burst.address + 32'(32 * burst.sent);
     if (read_bytes == 0) begin

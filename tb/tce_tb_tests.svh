@@ -1003,11 +1003,13 @@
     range.response = 2'b11;
     read_errors.push_back(range);
     slow_latency = 60 + 8 * k;
+    watch_rise = -1;
     void'(expand(32'h8500_0000, 32'h8e00_0000, 0, count, 1'b0));
     void'(expand(32'h8600_0000, 32'h8f00_0000, 0, 48, 1'b0));
     wait_idle();
-    if (slow_arid != 5'(tag)) begin
-      report_failure($sformatf("late read on tag %0d, meant for tag %0d at distance %0d", slow_arid, tag, k));
+    if (slow_arid != 5'(tag) || watch_rise < 0 || watch_rise >= slow_return) begin
+      report_failure($sformatf("late read on tag %0d, meant for tag %0d at distance %0d, returned at cycle %0d, %s %0d",
+                               slow_arid, tag, k, slow_return, "next command's index read at cycle", watch_rise));
     end
   endtask
 
@@ -1032,6 +1034,7 @@
     latency_high = 20;
     slow_low = 32'h8500_0100;
     slow_high = 32'h8500_01ff;
+    watch_address = 32'h8f00_0000;
 
     // one read to learn the next tag
     void'(expand(32'h8600_0000, 32'h8f00_0000, 100, 1, 1'b0));
