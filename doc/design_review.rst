@@ -195,7 +195,7 @@ Second review
        reads until then.
      - run ``test=order`` (register reset and mode write with reads
        outstanding)
-     - partly: mode writes in traffic are tested (run ``random``); a register reset with per-tag reads outstanding is not yet tested
+     - closed: run ``order`` pulses ``reg_rst_n`` with 14 per-tag reads outstanding and returned out of order; no read is raised until they are back, later reads carry ID 0 and every block arrives in order (commit 84371a8). It fails on a copy whose mode switches at once on the reset
 
    * - R4
      - A stale index line, installed after a clear or left by the other

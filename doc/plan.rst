@@ -147,6 +147,13 @@ then the first stream chunk, which therefore leaves within 8 cycles: X0 is the
 port register, then tag read, compare, line read, entry select and chunk
 address, read request, and the ``axi_arvalid`` register.
 
+The header cache has 64 sets of four ways. An install overwrites the way that
+already holds its line, else the lowest vacant way, else the victim of the
+set's three-bit tree pseudo-LRU. A hit and an install both make their way the
+most recent. A core reset clears the order bits, and a cache clear only the
+valid bits. The testbench checks this order in every set (run ``access``),
+although the pins do not fix it.
+
 Index entries come back as block lengths into ``tce_len_fifo``
 (``LEN_FIFO_DEPTH`` entries of 7 bits). Each index read reserves room for its
 entries before it is issued, so index data is never held back on the read

@@ -103,3 +103,75 @@ The timing audit behind clocks, sdc, constrained and exceptions ran for about
 50 minutes, longer than any other check, most of it in checks one port at a
 time. Sign-off reads setup 7.7
 ps better and hold 0.3 ps better than the flow's own extracted timing.
+
+Sign-off of the drop
+--------------------
+
+A whole ``signoff run signoff/tce_zm.toml -j 8`` on the drop's layout took 69
+minutes. Every check passed, [frozen] included (pins, pin order and outline
+against the base's ``11_final.def``), and only record failed, since the drop
+had no row in ``runs/signoff.csv`` yet:
+
+::
+
+  PASS  frozen       3 of 3 items passed, 758 s
+  PASS  slack        48 of 48 items passed, 1257 s
+  PASS  rtl          7 of 7 items passed, 2156 s
+          note: not a full proof: 1 of 57099 compare points rest on 20000
+          random cycles (u_compress.u_ctrl.judge_past_top)
+  PASS  goals        4 of 4 items passed, 0 s
+  figures: ... setup_slack_ns=0.034007 hold_slack_ns=0.00888 power_mw=71.625
+  fetch_share_of_bound=0.95854 expand_share_of_target=1.0138
+  SIGNOFF FAIL tce_zm (not signed off): 29 passed; failed: record
+
+The rtl check's equivalence of the drop rests on random simulation for one
+register, the compress controller's ``judge_past_top``; every other compare
+point is proved.
+
+Mutants
+-------
+
+Both runs above used the testbench of commit 2327ac7, whose mutant check
+passed its bars at the default draw with survivors 17 (the header cache's
+order bits of one set) and 97 (a term of the expander's clock-gate enable).
+The draw of ``--seed 2`` missed the bar over all modules (25 of 30 against 26).
+The testbench then gained a replacement-order check in all 64 sets (run
+``access``), reorder-buffer error flags across every tag (run ``errors``) and a
+register reset with per-tag reads outstanding (new run ``order``). With it,
+``--only mutants`` gave:
+
+====================== ============ ============
+Draw                   Before       After
+====================== ============ ============
+default, all modules   29 of 30     30 of 30
+default, control       19 of 20     19 of 20
+seed 2, all modules    25 of 30     26 of 30
+seed 2, control        16 of 20     17 of 20
+====================== ============ ============
+
+Eight survivors remain over the two draws. Pin outputs were compared cycle by
+cycle over all twelve runs against the design without the mutant, and seven
+of them match exactly. We reason that they cannot be seen at the pins:
+
+* 97, ``stage3_valid`` left out of the expander's gate enable: another term
+  keeps the gate open whenever a gated register must load. Only invalid stages
+  load in the one cycle where the term alone matters.
+* 0, ``first_known`` held at 1: it is 0 only when the first index beat had an
+  error, and that beat also ends the stream.
+* 13, the second read skid slot's ID written into the first: the second slot
+  fills only when ``beat_ready`` is low two cycles running, which per-tag mode
+  cannot give, and one-ID mode never reads the ID.
+* 19, one length FIFO row with an inverted gate clock: the row is written half
+  a cycle early, and neither the new nor the old entry is read in that time.
+* 21, window error flags without reset: a flag is read only for a valid slot,
+  and is written with its beat.
+* 90, the reorder buffer's error number rewritten on every bypassed beat:
+  later buffered beats are numbered above it and flagged either way.
+* 92, command progress counters without the core reset: every command's accept
+  clears them before they are read.
+
+The eighth, 100 (``mark_older`` never set), changes only when stream reads are
+issued. Addresses, data, order and status are unchanged; fetch falls from
+30.67 to 29.83 bytes a cycle and expand rises from 0.962 to 0.993 blocks a
+cycle, both within the goals. Neither the interface note nor the plan fixes
+read pacing, so no test catches it, and it stays a listed weakness.
