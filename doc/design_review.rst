@@ -70,8 +70,8 @@ First review
      - medium
      - Index lines passing on the read channel are installed. The end entry
        is not looked up at all.
-     - run ``test=cache`` (back-to-back short expands)
-     - open: 16-block back-to-back expands run at 0.07 blocks a cycle, because stream reads after the first wait for the index
+     - run ``test=access`` (back-to-back short expands, figure ``short_expand_blocks_per_cycle``)
+     - open: 16-block back-to-back expands run at 0.07 blocks a cycle (0.0695 base, 0.0714 drop, sign-off runs of ``runs/freeze_pass.rst``), because stream reads after the first wait for the index; no limit covers the figure
 
    * - 7
      - A lookup in flight at a miss refills the same line into a second way.
@@ -112,7 +112,7 @@ First review
      - medium
      - Every compress completion clears the cache, and a hit is checked
        against the index.
-     - run ``test=cache`` (rewrite twice)
+     - run ``test=access`` (rewrite twice)
      - closed: run ``access`` (rewrite twice) passes
 
    * - 12
@@ -204,7 +204,7 @@ Second review
      - The cached first entry is compared with the one the index returns.
        On a mismatch the speculative data is dropped and the stream is read
        again.
-     - run ``test=cache`` (index rewritten behind the engine)
+     - run ``test=access`` (index rewritten behind the engine)
      - closed: run ``access`` (stale line)
 
    * - R5
