@@ -4,8 +4,9 @@ Design review
 The plan was reviewed against the requirements before design work, and a
 second set of cases was raised against it later. Each row gives the failing
 case, its severity, the fix in the plan or the interface note, and the test or
-run that covers it. The state column gives the result of that run on the RTL
-of commit dfd876d.
+run that covers it. The state column gives the result of that run on the
+frozen RTL (commit 2327ac7) with the testbench of commit 84371a8, where all
+twelve runs pass on both revisions (``make sim``).
 
 First review
 ------------
