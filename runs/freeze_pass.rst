@@ -202,3 +202,23 @@ modules:
   N/A   record       25 figures were written to runs/signoff.csv, not compared
   SIGNOFF PASS tce: 28 passed; not applicable: frozen, antenna, rebuilt,
   levels, faults, record
+
+The drop passed in 67 minutes:
+
+::
+
+  PASS  frozen       3 of 3 items passed, 722 s
+  PASS  coverage     3 of 3 items passed, 812 s
+  PASS  slack        48 of 48 items passed, 1240 s
+  PASS  rtl          7 of 7 items passed, 1913 s
+  PASS  mutants      2 of 2 items passed, 3236 s
+  PASS  goals        4 of 4 items passed, 0 s
+  N/A   record       25 figures were written to runs/signoff.csv, not compared
+  figures: ... setup_slack_ns=0.034007 hold_slack_ns=0.00888 power_mw=71.625
+  fetch_share_of_bound=0.95854 expand_share_of_target=1.0138
+  SIGNOFF PASS tce_zm: 29 passed; not applicable: antenna, rebuilt, levels,
+  faults, record
+
+The whole ``make signoff`` took 141 minutes. The drop's rtl check again notes
+that one compare point (``judge_past_top``) rests on 20,000 random cycles; the
+base's is a full proof.

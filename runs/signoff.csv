@@ -24,3 +24,28 @@ tce,setup_slack_ns,0.035895
 tce,synth_cells,74384
 tce,timed_endpoints,75362
 tce,wire_length_um,644367
+tce_zm,bench_compress_blocks_per_cycle,0.999
+tce_zm,bench_expand_blocks_per_cycle,0.9631
+tce_zm,bench_expand_bytes_per_block,21.0078
+tce_zm,bench_fetch_bytes_per_cycle,30.6732
+tce_zm,bench_fp8_mixed_blocks_per_cycle,0.7882
+tce_zm,bench_hit_address_cycles,7
+tce_zm,bench_read_tags,32
+tce_zm,bench_reorder_fetch_bytes_per_cycle,10.9991
+tce_zm,bench_short_expand_blocks_per_cycle,0.0714
+tce_zm,bench_spread_fetch_bytes_per_cycle,13.1004
+tce_zm,cell_area_um2,14283.4
+tce_zm,core_area_um2,36996.8
+tce_zm,die_area_um2,38691.5
+tce_zm,excepted_endpoints,8
+tce_zm,exceptions,8
+tce_zm,expand_share_of_target,1.01379
+tce_zm,fetch_share_of_bound,0.958538
+tce_zm,hold_slack_ns,0.00888
+tce_zm,max_delays_ns,2.823
+tce_zm,period_ns,0.941
+tce_zm,power_mw,71.6253
+tce_zm,setup_slack_ns,0.034007
+tce_zm,synth_cells,80698
+tce_zm,timed_endpoints,78430
+tce_zm,wire_length_um,678192
