@@ -9,16 +9,16 @@ their derated capacity; none was over the real track count. Area is the
 standard-cell area without fill and taps. The SRAM macros have typical views
 only, so every slack on their paths is an estimate.
 
-=== ======== ==== ============ ========= ======= ========= ====== ========== ======================
+=== ======= ===== ============ ========= ======= ========= ====== ========== ======================
 #   Commit   Rev  Stage        WNS (ps)  Hold    Overflow  DRC    Area um2   Record
-=== ======== ==== ============ ========= ======= ========= ====== ========== ======================
+=== ======= ===== ============ ========= ======= ========= ====== ========== ======================
 1   822e89e base  placement    +41.3     ideal   0         0      13,278     ``trial_netlist.rst``
                   (plan's                clocks                   (84.9%)
                   outline)
 2   dfd876d base  final        +15.9     +10.7   158       0      13,225     ``first_full_pass.rst``
                                                                   (48.2%)
 3   dfd876d zm    final        +24.4     +7.0    166       0      see record ``first_full_pass.rst``
-4   dfd876d base  sign-off     see record                                    ``first_full_pass.rst``
+4   dfd876d base  sign-off     in record                                     ``first_full_pass.rst``
 5   e29c46c base  final        +21.4     +5.3    158       0      see record ``first_full_pass.rst``
 6   e29c46c zm    final        +28.6     +9.0    180       0      see record ``first_full_pass.rst``
 7   d7e1477 base  final        +28.2     +6.3    140       0      13,291     ``freeze_pass.rst``
@@ -28,10 +28,18 @@ only, so every slack on their paths is an estimate.
 9   d7e1477 base  sign-off     +35.9     +6.6                     13,292     ``freeze_pass.rst``
                   (not
                   recorded)
-=== ======== ==== ============ ========= ======= ========= ====== ========== ======================
+10  84371a8 base  sign-off,    +35.9     +6.6                     13,292     ``freeze_pass.rst``
+                  recorded,
+                  PASS
+11  84371a8 zm    sign-off,    +34.0     +8.9                     14,283     ``freeze_pass.rst``
+                  recorded,
+                  PASS
+=== ======= ===== ============ ========= ======= ========= ====== ========== ======================
 
 Rows 5 and 6 rebuild rows 2 and 3 from the stitching stage on, after the fixes
 that the sign-off run of row 4 called for. Their RTL is that of dfd876d with
 the header cache's one-hot assertion, which adds no logic. Rows 7 to 9 use the
-frozen RTL (2327ac7) and the outline sized from its drop netlist. The slack of
-row 9 is sign-off's own, over every mode and corner.
+frozen RTL (2327ac7) and the outline sized from its drop netlist. Rows 10 and
+11 are ``make signoff`` on the layouts of rows 7 and 8 with the testbench of
+84371a8. The slack of rows 9 to 11 is sign-off's own, over every mode and
+corner.
