@@ -85,3 +85,15 @@ min = 1.0
 [[goal]]
 figure = "bench_hit_address_cycles"
 max = 8
+
+# Outline fixed at RTL freeze: 48% utilization of the drop's scan-inserted netlist, about 1.3:1, long east-west.
+[[goal]]
+figure = "die_area_um2"
+min = 38600
+max = 38700
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 1.25
+max = 1.35
