@@ -55,7 +55,7 @@ reason = "register reset, asserted asynchronously and released through tce_sync 
 
 [frozen]
 start = "build/base/11_final.def"
-keep = ["pins", "pin_order", "outline"]
+keep = ["ports", "pins", "pin_order", "outline"]
 
 [[allow]]
 what = "constant_output"
