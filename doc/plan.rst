@@ -199,21 +199,30 @@ other models OR the write data into the array.
 Sizing
 ------
 
-The plan counted about 46,000 cells for the base and 50,000 with the drop. The
-first full synthesis of the base (commit 822e89e, slow-corner libraries, 941 ps)
-gave 73,027 cells, 17,538 of them registers, and 10,646 um2 of standard cells.
-The largest modules were the funnel (7,007 cells), the expander window (6,959),
-the length FIFO (6,757), the read sorter (5,281), the eight expander lanes
-(4,970), the staging FIFO (4,514), the reorder buffer's control (4,228) and the
-four 256-bit skid buffers (3,911). These are 256-bit datapaths and their pipeline
-registers, which the plan's estimate did not carry.
+The planned size is about 74,000 cells for the base and 81,000 for the drop,
+with ``READ_TAGS`` at 32. The first estimate (46,000 and 50,000) was corrected
+after the first synthesis, which it missed by half.
+
+The first full synthesis of the base (commit 822e89e, slow-corner libraries,
+941 ps) gave 73,027 cells, 17,538 of them registers, and 10,646 um2 of standard
+cells. The largest modules were the funnel (7,007 cells), the expander window
+(6,959), the length FIFO (6,757), the read sorter (5,281), the eight expander
+lanes (4,970), the staging FIFO (4,514), the reorder buffer's control (4,228)
+and the four 256-bit skid buffers (3,911). These are 256-bit datapaths, their
+pipeline registers and the 512-entry length FIFO, which the first estimate did
+not carry.
 
 ``READ_TAGS`` moves the count little in this RTL. The same commit gave 70,869
 cells at 16 tags, 71,909 at 24 and 73,027 at 32, so the whole allowed range
-changes the size by 3% while it halves the read bandwidth at 200 ns. We keep
-32 tags, and the outline follows the real netlist (see Floorplan). The cell
-ceiling of the specification (92,000, with 1.5 times that allowed in the
-synthesized netlist) is met.
+changes the size by 3%. Sixteen tags would cap fetch at 19.3 bytes a cycle at
+200 ns, below the 21 bytes a block that one expanded block a cycle needs on the
+workload, and would leave half of the reorder buffer's macros unused. We
+therefore keep 32 tags. With 32 tags, 32 x 256 bytes in flight cover 212 cycles
+of NoC latency, so the read channel (32 bytes a cycle) is the limit.
+
+The frozen RTL synthesizes to 74,394 cells for the base and 80,708 for the
+drop (``make synth``, commit 2327ac7). The cell ceiling of the specification
+(92,000, with 1.5 times that allowed in the synthesized netlist) is met.
 
 Floorplan
 ---------
