@@ -4,7 +4,8 @@ SHELL := /bin/bash
 
 # REVISION AND BUILD LAYOUT
 REV ?= base
-THREADS ?= 4
+# The recorded layouts were made at 5 threads. Placement and routing repeat exactly only at the same count.
+THREADS ?= 5
 FLOW_HOME ?= /opt/orfs/flow
 B := build/$(REV)
 export REV_DIR := $(B)
@@ -117,6 +118,13 @@ sim: $(if $(SRC),build/zm/src/design.json)
 	done; \
 	exit $$failed
 
+# RELEASE
+# A release is the whole sign-off of both revisions with the release bars, under which nothing may be open,
+# and the hand-off views collected after it.
+.PHONY: release
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="--record --release"
+
 # TESTS
 # Every step runs even after an earlier one failed, and the summary counts them.
 TEST_STEPS = model-tests bench flow equivalence early-signoff layout-check
@@ -153,8 +161,8 @@ test-layout-check: check-layout
 # Checks that sign-off does not make: the RTL from power-up in four states (an expand included), a
 # pattern shifted through every scan chain of the placed and the routed netlist, and the routed layout
 # against the floorplan's rules, the drop's also against the base's macros, keep-out and pins.
-.PHONY: checks check-power-up check-scan check-final-layout
-checks: check-power-up check-scan check-final-layout
+.PHONY: checks check-power-up check-scan check-final-layout check-equiv-final
+checks: check-power-up check-scan check-final-layout check-equiv-final
 
 check-power-up: $(if $(SRC),build/zm/src/design.json)
 	python3 scripts/power_up.py --design $(SRC)design.json --macros tb/models --work $(B)/power_up \
@@ -167,18 +175,26 @@ check-scan: $(PLACED).v $(B)/11_final.v
 check-final-layout: $(B)/11_final.def
 	python3 scripts/check_floorplan.py $(B)/11_final.def $(if $(filter zm,$(REV)),--reference build/base/11_final.def)
 
+# The routed netlist is proved against the RTL here as well, because sign-off's proof of the drop leaves
+# one register to random cycles (runs/closure.rst).
+check-equiv-final: $(B)/11_final.v
+	@mkdir -p $(LOGS)
+	$(EQUIV_RUN) $(B)/equiv_final $(B)/11_final.v $(B)/synth_stages $(RTL_FILES) > $(LOGS)/equiv_final.log 2>&1 \
+	  || { grep -v 'is at work' $(LOGS)/equiv_final.log | tail -n 6; exit 1; }
+
 # SIGN-OFF
 # Whole runs take most of the machine's memory, so the two revisions run one after the other. The base
 # comes first, because the drop's layout check compares against it.
 # Every check runs even after an earlier one failed, and the target fails if any did.
 SIGNOFF_CORES ?= 8
+SIGNOFF_FLAGS ?= --record
 signoff:
 	@failed=0; \
 	for rev in base zm; do \
 	  config=signoff/$$( [ $$rev = base ] && echo tce || echo tce_zm ).toml; \
 	  $(MAKE) --no-print-directory final REV=$$rev || exit 1; \
 	  $(MAKE) --no-print-directory -k checks REV=$$rev || failed=1; \
-	  signoff run $$config --record -j $(SIGNOFF_CORES) > build/$$rev/logs/signoff.log 2>&1 || failed=1; \
+	  signoff run $$config $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) > build/$$rev/logs/signoff.log 2>&1 || failed=1; \
 	  tail -n 3 build/$$rev/logs/signoff.log; \
 	done; \
 	exit $$failed
