@@ -95,3 +95,44 @@ $(FINAL).png: $(FINAL).def FORCE
 	$(call stage,$@,$< flow/layout_picture.tcl,$(PICTURE_PIXELS),\
 	  PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_PIXELS=$(PICTURE_PIXELS) QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -exit flow/layout_picture.tcl > $(LOGS)/11_picture.log 2>&1)
+
+# HAND-OFF
+# Views of both revisions under stable names, with stand-alone constraints of each mode and a manifest.
+HANDOFF := build/handoff/$(REV)
+HANDOFF_MODES := func shift
+HANDOFF_FILES := $(TOP).gds:$(FINAL).gds $(TOP).lef:$(FINAL).lef $(TOP).v:$(FINAL).v \
+  $(TOP)_slow.lib:$(FINAL)_slow.lib $(TOP)_fast.lib:$(FINAL)_fast.lib \
+  $(TOP)_slow.spef:$(FINAL)_slow.spef $(TOP)_fast.spef:$(FINAL)_fast.spef
+
+.PHONY: handoff handoff-views check-handoff-sdc
+
+handoff:
+	$(MAKE) --no-print-directory handoff-views REV=base
+	$(MAKE) --no-print-directory handoff-views REV=zm
+
+# A hand-off SDC read on the routed netlist at one corner: $(call check_sdc,SDC,MODE,CORNER)
+check_sdc = mkdir -p $(B)/handoff_check && \
+  HANDOFF_SDC=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_WRITTEN=$(B)/handoff_check/$(2)_$(3).sdc \
+  $(PNR_RUN) flow/handoff_check.tcl > $(LOGS)/handoff_$(2)_$(3).log 2>&1 \
+  && grep '^slack' $(LOGS)/handoff_$(2)_$(3).log \
+  || { grep -E -A8 '^(FAIL|Error)' $(LOGS)/handoff_$(2)_$(3).log || tail -n 8 $(LOGS)/handoff_$(2)_$(3).log; exit 1; }
+
+handoff-views: $(VIEWS) $(FINAL).lef $(FINAL).v $(FINAL)_slow.spef $(FINAL)_fast.spef
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF) $(LOGS)
+	@for file in $(HANDOFF_FILES); do cp $${file#*:} $(HANDOFF)/$${file%%:*} || exit 1; done
+	@for mode in $(HANDOFF_MODES); do \
+	  python3 scripts/handoff_sdc.py constraints/$$mode.sdc --clock-report $(B)/reports/11_final_clock.txt \
+	    --netlist $(FINAL).v --top $(TOP) --out $(HANDOFF)/$(TOP)_$$mode.sdc || exit 1; \
+	  for corner in slow fast; do \
+	    $(call check_sdc,$(HANDOFF)/$(TOP)_$${mode}.sdc,$${mode},$${corner}); \
+	  done; \
+	done
+	@python3 scripts/handoff_manifest.py $(HANDOFF) --rev $(REV) --threads $(THREADS) --log $(LOGS)/11_final.log \
+	  $(foreach file,$(HANDOFF_FILES),--file $(subst :, ,$(file))) \
+	  $(foreach mode,$(HANDOFF_MODES),--file $(TOP)_$(mode).sdc "constraints/$(mode).sdc + $(B)/reports/11_final_clock.txt")
+	@echo "hand-off views of $(REV) in $(HANDOFF)"
+
+# Any SDC of a mode, for example: make check-handoff-sdc REV=base MODE=func SDC=my.sdc
+check-handoff-sdc: $(FINAL).v $(FINAL)_slow.spef
+	@[ -n "$(SDC)" ] && [ -n "$(MODE)" ] || { echo "check-handoff-sdc: name SDC and MODE"; exit 1; }
+	@$(call check_sdc,$(SDC),$(MODE),slow)
