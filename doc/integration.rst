@@ -9,22 +9,38 @@ unchanged.
 Views
 -----
 
-``make final`` writes the hand-off views of a revision into ``build/REV/``
-(``REV`` is ``base`` or ``zm``).
+``make handoff`` collects the hand-off views of both revisions from the
+routed builds into ``build/handoff/base/`` and ``build/handoff/zm/``, under the
+same file names in each.
 
-=========================== ===================================================
-File                        Content
-=========================== ===================================================
-``11_final.gds``            layout, with the fakeram macros as empty cells to be
-                            replaced by the memory compiler's views
-``11_final.lef``            abstract
-``11_final.v``              netlist
-``11_final_slow.lib``,      timing models at the slow (SS, 0.63 V, 100 C) and
-``11_final_fast.lib``       fast corners
-``11_final_slow.spef``,     parasitics (ASAP7 has one extraction rule set, so
-``11_final_fast.spef``      the two are equal)
-``constraints/*.sdc``       constraints of the ``func`` and ``shift`` modes
-=========================== ===================================================
+======================================== ============================================
+File                                     Content
+======================================== ============================================
+``tce.gds``                              layout, with the fakeram macros as empty
+                                         cells to be replaced by the memory
+                                         compiler's views
+``tce.lef``                              abstract
+``tce.v``                                netlist
+``tce_slow.lib``, ``tce_fast.lib``       timing models at the slow (SS, 0.63 V,
+                                         100 C) and fast corners
+``tce_slow.spef``, ``tce_fast.spef``     parasitics (ASAP7 has one extraction rule
+                                         set, so the two are equal)
+``tce_func.sdc``, ``tce_shift.sdc``      constraints of the ``func`` and ``shift``
+                                         modes
+``MANIFEST.tsv``                         size and SHA-256 of every file, the source
+                                         commit and the stage stamp of each view
+======================================== ============================================
+
+The SDC files are written from ``constraints/`` and the routed block's clock
+report, and read without any script of ours. Port delays are plain numbers
+against the clock at the pin. An input delay is the budget plus the mean
+insertion delay of its clock, and an output delay the budget less it, with the
+slow corner's mean on ``-max`` and the fast corner's on ``-min``. The clocks
+must be propagated. Setup should be timed at the slow corner and hold at the
+fast corner, because at the slow corner the ``-min`` delays make input hold
+read low. Before the manifest is written, every SDC is read on the routed
+netlist at both corners, and the target fails on any message from the reader
+or on a port without a delay that is not a clock, held constant or a reset.
 
 Both revisions have the same outline (223.560 x 173.070 um die), keep-out,
 macro placement and pin positions. The floorplan check
