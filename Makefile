@@ -124,6 +124,7 @@ sim: $(if $(SRC),build/zm/src/design.json)
 .PHONY: release
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="--record --release"
+	$(MAKE) --no-print-directory handoff
 
 # TESTS
 # Every step runs even after an earlier one failed, and the summary counts them.
