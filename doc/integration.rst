@@ -376,8 +376,10 @@ File                                     Content
                                          100 C) and fast corners
 ``tce_slow.spef``, ``tce_fast.spef``     parasitics (ASAP7 has one extraction rule
                                          set, so the two are equal)
-``tce_func.sdc``, ``tce_shift.sdc``      constraints of the ``func`` and ``shift``
-                                         modes
+``tce_func_slow.sdc``,                   constraints of the ``func`` and ``shift``
+``tce_func_fast.sdc``,                   modes, one file for each corner
+``tce_shift_slow.sdc``,
+``tce_shift_fast.sdc``
 ``MANIFEST.tsv``                         size and SHA-256 of every file, the source
                                          commit and the stage stamp of each view
 ======================================== ============================================
@@ -385,13 +387,19 @@ File                                     Content
 The SDC files are written from ``constraints/`` and the routed block's clock
 report, and read without any script of ours. Port delays are plain numbers
 against the clock at the pin. An input delay is the budget plus the mean
-insertion delay of its clock, and an output delay the budget less it, with the
-slow corner's mean on ``-max`` and the fast corner's on ``-min``. The clocks
-must be propagated. Setup should be timed at the slow corner and hold at the
-fast corner, because at the slow corner the ``-min`` delays make input hold
-read low. Before the manifest is written, every SDC is read on the routed
-netlist at both corners, and the target fails on any message from the reader
-or on a port without a delay that is not a clock, held constant or a reset.
+insertion delay of its clock at the file's corner, and an output delay the
+budget less it. The clocks must be propagated, and each file is read with its
+own corner's libraries and parasitics loaded alone. Before the manifest is
+written, every SDC is read on the routed netlist at its corner, and the target
+fails on any message from the reader or on a port without a delay that is not
+a clock, held constant or a reset.
+
+The committed constraints time the port budgets against one register's clock
+pin near the mean arrival, so the hand-off files read slightly differently at
+the ports. On the freeze layouts of the base (``make handoff``), the hand-off
+SDC gave the same slow-corner setup slack as the flow (+28.2 ps), 3.1 ps more
+fast-corner hold slack (+9.4 against +6.3 ps) and 4.7 ps more slow-corner hold
+slack. Sign-off's own figures, in the README, stand for the block.
 
 Both revisions have the same outline, keep-out, macro placement and pin positions,
 which the floorplan check (``scripts/check_floorplan.py --reference``) and the

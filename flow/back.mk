@@ -121,15 +121,16 @@ handoff-views: $(VIEWS) $(FINAL).lef $(FINAL).v $(FINAL)_slow.spef $(FINAL)_fast
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF) $(LOGS)
 	@for file in $(HANDOFF_FILES); do cp $${file#*:} $(HANDOFF)/$${file%%:*} || exit 1; done
 	@for mode in $(HANDOFF_MODES); do \
-	  python3 scripts/handoff_sdc.py constraints/$$mode.sdc --clock-report $(B)/reports/11_final_clock.txt \
-	    --netlist $(FINAL).v --top $(TOP) --out $(HANDOFF)/$(TOP)_$$mode.sdc || exit 1; \
 	  for corner in slow fast; do \
-	    $(call check_sdc,$(HANDOFF)/$(TOP)_$${mode}.sdc,$${mode},$${corner}); \
+	    python3 scripts/handoff_sdc.py constraints/$$mode.sdc --clock-report $(B)/reports/11_final_clock.txt \
+	      --netlist $(FINAL).v --top $(TOP) --corner $$corner --out $(HANDOFF)/$(TOP)_$${mode}_$$corner.sdc || exit 1; \
+	    $(call check_sdc,$(HANDOFF)/$(TOP)_$${mode}_$${corner}.sdc,$${mode},$${corner}); \
 	  done; \
 	done
 	@python3 scripts/handoff_manifest.py $(HANDOFF) --rev $(REV) --threads $(THREADS) --log $(LOGS)/11_final.log \
 	  $(foreach file,$(HANDOFF_FILES),--file $(subst :, ,$(file))) \
-	  $(foreach mode,$(HANDOFF_MODES),--file $(TOP)_$(mode).sdc "constraints/$(mode).sdc + $(B)/reports/11_final_clock.txt")
+	  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow fast,\
+	    --file $(TOP)_$(mode)_$(corner).sdc "constraints/$(mode).sdc + $(B)/reports/11_final_clock.txt"))
 	@echo "hand-off views of $(REV) in $(HANDOFF)"
 
 # Any SDC of a mode, for example: make check-handoff-sdc REV=base MODE=func SDC=my.sdc

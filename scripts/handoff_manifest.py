@@ -61,7 +61,7 @@ def main():
         " every stage stamp matching this checkout when collected",
         f"# collected by\tmake handoff-views REV={args.rev} THREADS={args.threads};"
         " the build keeps no record of the threads of the stage runs",
-        f"# checked\tevery SDC read on the routed netlist at the slow and fast corners,"
+        f"# checked\tevery SDC read on the routed netlist at its own corner,"
         f" logs {os.path.join(os.path.dirname(args.log), 'handoff_*.log')}",
         "file\tbytes\tsha256\tsource\tstage stamp",
     ]

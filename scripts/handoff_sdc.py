@@ -98,7 +98,7 @@ def figure(value):
     return f"{value:.1f}"
 
 
-def convert(sdc_lines, ports, means):
+def convert(sdc_lines, ports, means, corner):
     output = []
     clocks = {}
     port_sets = {}
@@ -140,8 +140,8 @@ def convert(sdc_lines, ports, means):
         match = CLOCK_VARIABLE.match(line)
         if match:
             clock = match.group(2)
-            if clock not in means or set(means[clock]) != {"slow", "fast"}:
-                raise SdcError(f"the clock report has no slow and fast mean for {clock}")
+            if corner not in means.get(clock, {}):
+                raise SdcError(f"the clock report has no {corner} mean for {clock}")
             clocks[match.group(1)] = clock
             continue
 
@@ -156,14 +156,13 @@ def convert(sdc_lines, ports, means):
             if variable not in clocks:
                 raise SdcError(f"unknown clock arrival ${variable}")
             clock = clocks[variable]
-            corner = "slow" if bound == "max" else "fast"
             # An output is captured outside at the same mean arrival, so there the insertion delay is taken off.
             mean = means[clock][corner]
             delay = float(budget) + (mean if command == "set_input_delay" else -mean)
             if not note_written:
                 if header_at is None:
                     raise SdcError("port delays before any section header")
-                output[header_at:header_at] = port_delay_note(arrival_clocks(sdc_lines), means)
+                output[header_at:header_at] = port_delay_note(arrival_clocks(sdc_lines), means, corner)
                 note_written = True
             output += wrapped(f"{command} -clock {clock} -{bound} {figure(delay)}", port_list(ports, targets, port_sets))
             continue
@@ -186,14 +185,14 @@ def arrival_clocks(sdc_lines):
     return used
 
 
-def port_delay_note(used, means):
-    figures = ", ".join(f"{clock} {figure(means[clock]['slow'])} and {figure(means[clock]['fast'])} ps" for clock in used)
+def port_delay_note(used, means, corner):
+    figures = ", ".join(f"{clock} {figure(means[clock][corner])} ps" for clock in used)
     return [
         "# PORT DELAYS",
         "# Port budgets count from the mean clock arrival at the port registers, and the delays below refer to the",
-        "# clock at its pin. So the mean insertion delay of the clock in the routed block is added to every input",
-        "# budget and taken from every output budget, the slow corner's on -max and the fast corner's on -min:",
-        f"# {figures}.",
+        f"# clock at its pin. So the mean insertion delay of the clock in the routed block at the {corner} corner is",
+        f"# added to every input budget and taken from every output budget: {figures}. This file",
+        f"# serves the {corner} corner only, and the other corner has a file of its own.",
         "",
     ]
 
@@ -204,13 +203,15 @@ def main():
     parser.add_argument("--clock-report", required=True, help="clock report of the routed block")
     parser.add_argument("--netlist", required=True, help="routed netlist, for the port names")
     parser.add_argument("--top", required=True)
+    parser.add_argument("--corner", required=True, choices=["slow", "fast"],
+                        help="corner whose clock insertion the port delays carry")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     try:
         with open(args.sdc) as text:
             sdc_lines = text.read().splitlines()
-        lines = convert(sdc_lines, read_ports(args.netlist, args.top), read_clock_means(args.clock_report))
+        lines = convert(sdc_lines, read_ports(args.netlist, args.top), read_clock_means(args.clock_report), args.corner)
     except (OSError, SdcError) as error:
         sys.exit(f"handoff_sdc: {error}")
 
@@ -218,7 +219,8 @@ def main():
         if re.search(r"\$|\{\*\}|-reference_pin|^\s*(source|foreach|set) ", line):
             sys.exit(f"handoff_sdc: a Tcl construct is left: {line}")
 
-    first = f"# Made by scripts/handoff_sdc.py from {args.sdc}, {args.clock_report} and the ports of {args.netlist}"
+    first = (f"# Made by scripts/handoff_sdc.py from {args.sdc}, {args.clock_report} and the ports of {args.netlist}, "
+             f"for the {args.corner} corner")
     with open(args.out, "w") as out:
         out.write("\n".join([first] + lines) + "\n")
 
