@@ -119,11 +119,12 @@ sim: $(if $(SRC),build/zm/src/design.json)
 	exit $$failed
 
 # RELEASE
-# A release is the whole sign-off of both revisions with the release bars, under which nothing may be open,
-# and the hand-off views collected after it.
+# A release is the whole sign-off of both revisions under the release bars, where nothing may be open and the
+# main figures must lie near runs/signoff.csv. Sign-off records no figures in a release, so a recorded
+# make signoff comes first. The hand-off views are collected after it.
 .PHONY: release
 release:
-	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="--record --release"
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 	$(MAKE) --no-print-directory handoff
 
 # TESTS
