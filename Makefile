@@ -184,6 +184,13 @@ check-equiv-final: $(B)/11_final.v
 	$(EQUIV_RUN) $(B)/equiv_final $(B)/11_final.v $(B)/synth_stages $(RTL_FILES) > $(LOGS)/equiv_final.log 2>&1 \
 	  || { grep -v 'is at work' $(LOGS)/equiv_final.log | tail -n 6; exit 1; }
 
+# HAND-OFF VIEWS
+# These read the views as they stand, so a missing view fails the check instead of starting a flow stage.
+.PHONY: check-model
+VIEW_CHECKS ?= $(B)/view_checks
+check-model:
+	python3 scripts/check_model.py $(B) --run "$(PNR_RUN)" --work $(VIEW_CHECKS)/model
+
 # SIGN-OFF
 # Whole runs take most of the machine's memory, so the two revisions run one after the other. The base
 # comes first, because the drop's layout check compares against it.
