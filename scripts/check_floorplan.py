@@ -282,6 +282,13 @@ def check_macros(check, design, masters, core):
                          f"macro {name} lies outside the core")
 
 
+def pin_rule(name):
+    base = name.split("[")[0]
+    return next((rule for rule in PIN_RULES if any(base == prefix or base.startswith(prefix)
+                                                    and (prefix.endswith("_") or prefix.startswith("axi_"))
+                                                    for prefix in rule[0])), None)
+
+
 def pin_edge(port, die):
     _, x, y, _ = port
     distances = {"west": x - die[0], "east": die[2] - x, "south": y - die[1], "north": die[3] - y}
@@ -298,10 +305,7 @@ def check_pins(check, design, keepout):
     for name, pin in design["pins"].items():
         if pin["use"] in ("POWER", "GROUND"):
             continue
-        base = name.split("[")[0]
-        rule = next((rule for rule in PIN_RULES if any(base == prefix or base.startswith(prefix)
-                                                        and (prefix.endswith("_") or prefix.startswith("axi_"))
-                                                        for prefix in rule[0])), None)
+        rule = pin_rule(name)
         if not check.expect(rule and pin["ports"], f"pin {name} has no rule or no place"):
             continue
         port = pin["ports"][0]
