@@ -186,10 +186,13 @@ check-equiv-final: $(B)/11_final.v
 
 # HAND-OFF VIEWS
 # These read the views as they stand, so a missing view fails the check instead of starting a flow stage.
-.PHONY: check-model
+.PHONY: check-model check-abstract
 VIEW_CHECKS ?= $(B)/view_checks
 check-model:
 	python3 scripts/check_model.py $(B) --run "$(PNR_RUN)" --work $(VIEW_CHECKS)/model
+
+check-abstract:
+	python3 scripts/check_abstract.py $(B)/11_final.lef $(B)/11_final.def $(if $(filter zm,$(REV)),--reference build/base/11_final.lef)
 
 # SIGN-OFF
 # Whole runs take most of the machine's memory, so the two revisions run one after the other. The base
