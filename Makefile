@@ -161,10 +161,12 @@ test-layout-check: check-layout
 
 # PROJECT CHECKS
 # Checks that sign-off does not make: the RTL from power-up in four states (an expand included), a
-# pattern shifted through every scan chain of the placed and the routed netlist, and the routed layout
-# against the floorplan's rules, the drop's also against the base's macros, keep-out and pins.
+# pattern shifted through every scan chain of the placed and the routed netlist, the routed layout
+# against the floorplan's rules, the drop's also against the base's macros, keep-out and pins, the routed
+# netlist against the RTL, and the hand-off views: the timing models against the flat block and the
+# abstract against the layout.
 .PHONY: checks check-power-up check-scan check-final-layout check-equiv-final
-checks: check-power-up check-scan check-final-layout check-equiv-final
+checks: check-power-up check-scan check-final-layout check-equiv-final check-model check-abstract
 
 check-power-up: $(if $(SRC),build/zm/src/design.json)
 	python3 scripts/power_up.py --design $(SRC)design.json --macros tb/models --work $(B)/power_up \
