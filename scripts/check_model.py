@@ -147,7 +147,7 @@ def table(rows, revision, corner, bound):
              f"{'port':<24} {'interface':<14} {'kind':<13} {'flat ps':>9} {'model ps':>9} {'diff ps':>8}  note"]
     for name, group, label, flat_slack, model_slack, difference, note in rows:
         lines.append(f"{name:<24} {group:<14} {label:<13} {slack_text(flat_slack):>9} {slack_text(model_slack):>9} "
-                     f"{'-' if difference is None else f'{difference:+.1f}':>8}  {note}".rstrip())
+                     f"{'-' if difference is None else f'{round(difference, 1) + 0.0:+.1f}':>8}  {note}".rstrip())
     return "\n".join(lines) + "\n"
 
 
