@@ -223,7 +223,7 @@ def main():
     # OUTLINE
     check.expect(design["dbu"] == dbu, f"database units {dbu} differ from the layout's {design['dbu']}")
     check.expect(macro.get("class") == ["BLOCK"], f"class {macro.get('class')}, not BLOCK")
-    check.expect(macro.get("foreign", [None])[0] == args.top and macro.get("origin", ["0", "0"]) == ["0", "0"],
+    check.expect(macro.get("foreign") == [args.top, "0", "0"] and macro.get("origin", ["0", "0"]) == ["0", "0"],
                  "foreign cell or origin is not the block at 0 0")
     die = design["die"]
     check.expect(die[:2] == (0, 0) and macro.get("size") == (die[2], die[3]),
