@@ -401,6 +401,13 @@ SDC gave the same slow-corner setup slack as the flow (+28.2 ps), 3.1 ps more
 fast-corner hold slack (+9.4 against +6.3 ps) and 4.7 ps more slow-corner hold
 slack. Sign-off's own figures, in the README, stand for the block.
 
+The Liberty models follow the flat routed block within 2 ps at every sampled
+port of both revisions (``runs/timing_model.rst``, ``make check-model``).
+Their setup and hold arcs already carry the block's 5% derates and their
+clock-to-output arcs none, so the NPU's analysis derates the outputs itself
+and keeps the inputs as they are. The models hold no clock uncertainty and
+cover the ``func`` mode only. Shift timing needs the netlist.
+
 Both revisions have the same outline, keep-out, macro placement and pin positions,
 which the floorplan check (``scripts/check_floorplan.py --reference``) and the
 drop's sign-off compare.

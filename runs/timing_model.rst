@@ -122,7 +122,7 @@ leaves out:
   0, so shift timing at 10 ns needs the flat netlist or a model of its own.
 * The relation of ``reg_clk`` to ``clk``. Each clock has arcs of its own, and
   the model cannot say that every rising edge of ``reg_clk`` must fall on one
-  of ``clk`` at the pins (integration notes, Clocks and resets).
+  of ``clk`` at the pins (integration notes, Register clock alignment).
 * Internal paths. Register-to-register paths, the crossings between the two
   clock domains and the macros' paths lie inside the block and were timed by
   sign-off.
