@@ -247,3 +247,31 @@ checks, and their state:
   workload's 1,024-block incompressible expand counted the first index round
   trip, in which only index beats flow. The expand is now 4,096 blocks long
   (30.67 bytes a cycle).
+
+Known weaknesses
+----------------
+
+These fail no check and stay open:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Weakness
+     - Why it stays
+     - Where it is followed
+   * - Back-to-back short expands run at about 0.07 blocks a cycle (case 6).
+     - A command is taken only when the previous one has issued its reads,
+       and no limit covers this figure. Changing it needs RTL work after the
+       freeze.
+     - bench figure ``short_expand_blocks_per_cycle`` in every sign-off run
+   * - Mutant survivor 100 (``mark_older`` never set) changes only when
+       stream reads are issued.
+     - Neither the interface note nor the plan fixes read pacing, so no test
+       can catch it. Fetch and expand stay within their goals under it.
+     - ``runs/freeze_pass.rst``, Mutants
+   * - The SRAM macros have typical views only.
+     - The kit ships no slow or fast views of its fakeram macros. Paths
+       through them carry a 10% derate, and their timing, power and IR
+       figures are estimates.
+     - integration notes, SRAM macros
