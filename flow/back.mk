@@ -137,3 +137,24 @@ handoff-views: $(VIEWS) $(FINAL).lef $(FINAL).v $(FINAL)_slow.spef $(FINAL)_fast
 check-handoff-sdc: $(FINAL).v $(FINAL)_slow.spef
 	@[ -n "$(SDC)" ] && [ -n "$(MODE)" ] || { echo "check-handoff-sdc: name SDC and MODE"; exit 1; }
 	@$(call check_sdc,$(SDC),$(MODE),slow)
+
+# WORST PATHS OF THE SIGN-OFF RUN
+# Sign-off's reports show five paths a group, so the worst path of each kind is found again in the run's own
+# netlist, parasitics and effective constraints, one corner a session.
+SIGNOFF_RUN = build/signoff/$(basename $(notdir $(CONFIG)))
+PATHS_DIR ?= $(B)/paths
+PATH_SCENES = func/SS func/FF shift/SS shift/FF
+
+.PHONY: worst-paths
+worst-paths: $(SIGNOFF_RUN)/layout/final.v $(SIGNOFF_RUN)/parasitics/SS.spef $(SIGNOFF_RUN)/parasitics/FF.spef
+	@mkdir -p $(PATHS_DIR)
+	@for scene in $(PATH_SCENES); do \
+	  mode=$${scene%/*}; corner=$${scene#*/}; \
+	  echo "worst paths: $$mode $$corner"; \
+	  SIGNOFF_RUN=$(SIGNOFF_RUN) PATHS_MODE=$$mode PATHS_CORNER=$$corner PATHS_DIR=$(PATHS_DIR) \
+	    $(PNR_RUN) flow/worst_paths.tcl > $(PATHS_DIR)/$${mode}_$$corner.log 2>&1 \
+	    || { tail -n 5 $(PATHS_DIR)/$${mode}_$$corner.log; exit 1; }; \
+	  python3 scripts/compare_paths.py $(PATHS_DIR)/$${mode}_$$corner.tsv $(SIGNOFF_RUN)/timing/$$mode/$$corner/sta.tsv \
+	    | tee $(PATHS_DIR)/$${mode}_$$corner.compare || exit 1; \
+	done
+
