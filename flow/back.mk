@@ -158,3 +158,13 @@ worst-paths: $(SIGNOFF_RUN)/layout/final.v $(SIGNOFF_RUN)/parasitics/SS.spef $(S
 	    | tee $(PATHS_DIR)/$${mode}_$$corner.compare || exit 1; \
 	done
 
+# CONGESTION PICTURE
+# The heat map of a new global route of the placed and clock-tree-built layout, drawn beside the layout picture.
+CONGESTION_PNG = doc/images/tce_$(REV)_congestion.png
+
+.PHONY: congestion-picture
+congestion-picture: $(B)/8_grt.def
+	@mkdir -p $(LOGS)
+	PICTURE_DEF=$< PICTURE_PNG=$(CONGESTION_PNG) PICTURE_CONGESTION=$(LOGS)/8_grt_reroute.rpt PICTURE_UM_PER_PIXEL=0.57 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(THREADS) -exit flow/picture.tcl > $(LOGS)/congestion_picture.log 2>&1
+	grep -A12 "Final congestion report" $(LOGS)/congestion_picture.log
