@@ -12,6 +12,7 @@ tce,bench_spread_fetch_bytes_per_cycle,12.9096
 tce,cell_area_um2,13292.4
 tce,core_area_um2,36996.8
 tce,die_area_um2,38691.5
+tce,die_aspect_ratio,1.29173
 tce,excepted_endpoints,8
 tce,exceptions,8
 tce,expand_share_of_target,1.01305
@@ -37,6 +38,7 @@ tce_zm,bench_spread_fetch_bytes_per_cycle,13.1004
 tce_zm,cell_area_um2,14283.4
 tce_zm,core_area_um2,36996.8
 tce_zm,die_area_um2,38691.5
+tce_zm,die_aspect_ratio,1.29173
 tce_zm,excepted_endpoints,8
 tce_zm,exceptions,8
 tce_zm,expand_share_of_target,1.01379
