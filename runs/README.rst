@@ -4,37 +4,48 @@ Runs
 One row for each run that decided something. WNS and hold are the worst
 setup slack at the slow corner and the worst hold slack at the fast corner, in
 the ``func`` mode, from the flow's own timing (extracted parasitics from the
-routed stages on). Overflow is the global router's count of gcell edges over
+routed stages on). TNS is the sum of negative setup slack over all endpoints,
+0 in every run, since none missed setup. Overflow is the global router's count of gcell edges over
 their derated capacity; none was over the real track count. Area is the
 standard-cell area without fill and taps. The SRAM macros have typical views
 only, so every slack on their paths is an estimate.
 
-=== ======= ===== ============ ========= ======= ========= ====== ========== ======================
-#   Commit   Rev  Stage        WNS (ps)  Hold    Overflow  DRC    Area um2   Record
-=== ======= ===== ============ ========= ======= ========= ====== ========== ======================
-1   822e89e base  placement    +41.3     ideal   0         0      13,278     ``trial_netlist.rst``
-                  (plan's                clocks                   (84.9%)
+=== ======= ===== ============ ========= ======= ======= ========= ====== ========== ======================
+#   Commit   Rev  Stage        WNS (ps)  TNS     Hold    Overflow  DRC    Area um2   Record
+=== ======= ===== ============ ========= ======= ======= ========= ====== ========== ======================
+1   822e89e base  placement    +41.3     0       ideal   0         0      13,278     ``trial_netlist.rst``
+                  (plan's                        clocks                   (84.9%)
                   outline)
-2   dfd876d base  final        +15.9     +10.7   158       0      13,225     ``first_full_pass.rst``
-                                                                  (48.2%)
-3   dfd876d zm    final        +24.4     +7.0    166       0      see record ``first_full_pass.rst``
-4   dfd876d base  sign-off     in record                                     ``first_full_pass.rst``
-5   e29c46c base  final        +21.4     +5.3    158       0      see record ``first_full_pass.rst``
-6   e29c46c zm    final        +28.6     +9.0    180       0      see record ``first_full_pass.rst``
-7   d7e1477 base  final        +28.2     +6.3    140       0      13,291     ``freeze_pass.rst``
-                                                                  (48.1%)
-8   d7e1477 zm    final        +25.4     +8.6    149       0      14,282     ``freeze_pass.rst``
-                                                                  (51.7%)
-9   d7e1477 base  sign-off     +35.9     +6.6                     13,292     ``freeze_pass.rst``
+2   dfd876d base  final        +15.9     0       +10.7   158       0      13,225     ``first_full_pass.rst``
+                                                                          (48.2%)
+3   dfd876d zm    final        +24.4     0       +7.0    166       0      see record ``first_full_pass.rst``
+4   dfd876d base  sign-off     in record                                             ``first_full_pass.rst``
+5   e29c46c base  final        +21.4     0       +5.3    158       0      see record ``first_full_pass.rst``
+6   e29c46c zm    final        +28.6     0       +9.0    180       0      see record ``first_full_pass.rst``
+7   d7e1477 base  final        +28.2     0       +6.3    140       0      13,291     ``freeze_pass.rst``
+                                                                          (48.1%)
+8   d7e1477 zm    final        +25.4     0       +8.6    149       0      14,282     ``freeze_pass.rst``
+                                                                          (51.7%)
+9   d7e1477 base  sign-off     +35.9     0       +6.6                     13,292     ``freeze_pass.rst``
                   (not
                   recorded)
-10  84371a8 base  sign-off,    +35.9     +6.6                     13,292     ``freeze_pass.rst``
+10  84371a8 base  sign-off,    +35.9     0       +6.6                     13,292     ``freeze_pass.rst``
                   recorded,
                   PASS
-11  84371a8 zm    sign-off,    +34.0     +8.9                     14,283     ``freeze_pass.rst``
+11  84371a8 zm    sign-off,    +34.0     0       +8.9                     14,283     ``freeze_pass.rst``
                   recorded,
                   PASS
-=== ======= ===== ============ ========= ======= ========= ====== ========== ======================
+12  79b129c base  final, empty +28.2     0       +6.3    140       0      13,291     ``release.rst``
+                  build
+13  79b129c zm    final, empty +25.4     0       +8.6    149       0      14,282     ``release.rst``
+                  build
+14  5cfbfe5 base  sign-off,    +35.9     0       +6.6                     13,292     ``release.rst``
+                  recorded,
+                  PASS
+15  5cfbfe5 zm    sign-off,    +34.0     0       +8.9                     14,283     ``release.rst``
+                  recorded,
+                  PASS
+=== ======= ===== ============ ========= ======= ======= ========= ====== ========== ======================
 
 Rows 5 and 6 rebuild rows 2 and 3 from the stitching stage on, after the fixes
 that the sign-off run of row 4 called for. Their RTL is that of dfd876d with
@@ -43,3 +54,8 @@ frozen RTL (2327ac7) and the outline sized from its drop netlist. Rows 10 and
 11 are ``make signoff`` on the layouts of rows 7 and 8 with the testbench of
 84371a8. The slack of rows 9 to 11 is sign-off's own, over every mode and
 corner.
+
+Rows 12 and 13 rebuild both revisions from an empty build in a clean
+checkout. Their layouts equal those of rows 7 and 8 byte for byte, and rows 14
+and 15 are the recorded ``make signoff`` on them, which wrote
+``runs/signoff.csv``.

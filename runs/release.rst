@@ -1,0 +1,129 @@
+Both revisions from an empty build, and release 1.0
+===================================================
+
+This record covers the runs that close the design: both revisions rebuilt
+from a clean checkout with an empty ``build/``, the recorded sign-off of each
+with the locked outline goals, and the release run under the release bars.
+
+Rebuild from an empty build
+---------------------------
+
+A clean clone of commit 79b129c, with ``build/`` pointing at an empty folder,
+ran ``make final`` for both revisions side by side at 5 threads each. Each
+took about 13 minutes from synthesis to the views. The synthesized netlists,
+the scan netlists, the placed and the routed layouts and the final netlists
+came out byte for byte equal to those of the freeze pass (``cmp`` of
+``1_synth.v``, ``3_scan.def``, ``6_place.def``, ``11_final.def`` and
+``11_final.v``), so every figure of ``freeze_pass.rst`` that comes from the
+flow stands for this build too. The flow's own timing:
+
+============================= ============ ============
+Figure                        Base         Zero-mask
+============================= ============ ============
+routed setup WNS, slow        +28.2 ps     +25.4 ps
+routed hold WNS, fast         +6.3 ps      +8.6 ps
+TNS, both corners             0            0
+router markers                0            0
+routed ECO                    no change    no change
+============================= ============ ============
+
+Recorded sign-off
+-----------------
+
+``make signoff`` then ran in the same checkout at commit 5cfbfe5, which
+adds to the flow's commit only the project checks' equivalence of the routed
+netlist, the hand-off target and documents. The stages were found up to date,
+so for each revision it ran ``make checks`` and a whole recorded sign-off at 8
+cores, base first.
+
+The project checks passed on both revisions: power-up in four states, scan
+shift through all 16 chains of the placed and the routed netlist, the routed
+layout check (the drop against the base), and the routed netlist proved equal
+to the RTL. The timing model and abstract checks, which joined ``make checks``
+after 5cfbfe5, were run on the same build from commit 45c3a80 and passed too
+(largest model difference +1.7 ps in the base and +1.9 ps in the drop).
+
+The base passed in 91 minutes, with the two outline goals of the copied lock:
+
+::
+
+  PASS  bench        16 of 16 items passed, 490 s
+  PASS  rtl          6 of 6 items passed, 2052 s
+  PASS  slack        48 of 48 items passed, 2277 s
+  PASS  ir           2 of 2 items passed, 2878 s
+  PASS  drc          3 of 3 items passed, 3330 s
+  PASS  mutants      2 of 2 items passed, 3438 s
+  PASS  clocks       16 of 16 items passed, 5440 s
+  PASS  goals        8 of 8 items passed, 0 s
+     pass die_area_um2/min - 38692 (at least 38600)
+     pass die_aspect_ratio/max - 1.2917 (at most 1.35)
+  N/A   record       26 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS tce: 28 passed; not applicable: frozen, antenna, rebuilt,
+  levels, faults, record
+
+Its figures equal those of the freeze pass's recorded run (setup +35.9 ps,
+hold +6.6 ps, 70.6 mW, IR 0.71% and 0.68%, 30 of 30 and 19 of 20 mutants), and
+``runs/signoff.csv`` gained only the new figure ``die_aspect_ratio``
+(1.29173). The audit behind clocks, sdc, constrained and exceptions took 91
+minutes here against 76 before, while other work shared the machine.
+
+The drop passed in 72 minutes, [frozen] included, which now also keeps the
+base's ports:
+
+::
+
+  PASS  frozen       4 of 4 items passed, 720 s
+     pass ports - 0 changes
+     pass pins - 0 changes
+     pass pin_order - 0 changes
+     pass outline - 0 changes
+  PASS  rtl          7 of 7 items passed, 1930 s
+     note: not a full proof: 1 of 57099 compare points rest on 20000 random
+     cycles (u_compress.u_ctrl.judge_past_top)
+  PASS  mutants      2 of 2 items passed, 3522 s
+  PASS  goals        8 of 8 items passed, 0 s
+  figures: ... power_mw=71.625 setup_slack_ns=0.034007 hold_slack_ns=0.00888
+  fetch_share_of_bound=0.95854 expand_share_of_target=1.0138 die_aspect_ratio=1.2917
+  SIGNOFF PASS tce_zm: 29 passed; not applicable: antenna, rebuilt, levels,
+  faults, record
+
+Its figures too equal the freeze pass's. The routed netlist of the drop was
+proved equal to its RTL by ``make check-equiv-final`` in the checks before the
+run (``Verdict: EQUIVALENT (exit 0)``), which covers the one register that the
+rtl check leaves to random cycles (``closure.rst``). The whole ``make signoff``
+took 179 minutes, and ``signoff/pending`` stayed empty.
+
+Worst port paths by interface, from these runs (``scripts/port_budgets.py``,
+slack in ps, setup at SS and hold at FF over each interface's input and
+output paths):
+
+================ ================ ================
+Interface        Base             Zero-mask
+================ ================ ================
+DMA              +112.6 / +8.5    +77.7 / +12.7
+AXI4             +58.0 / +22.0    +73.9 / +28.5
+AXI4-Lite, irq   +800.8 / +9.3    +803.3 / +9.4
+scan (``func``)  +154.6 / +6.6    +116.0 / +21.8
+================ ================ ================
+
+
+Release run
+-----------
+
+Sign-off refuses ``--record`` together with ``--release`` (``SIGNOFF ERROR:
+CI and releases compare figures with the record; write it in a run of your
+own``), which a first try of ``make release`` met at once. The release target
+now runs without recording, after a recorded ``make signoff``.
+
+The release run of the base started from the same checkout at commit e829aae,
+which holds the new ``runs/signoff.csv``, with the commands that ``make
+release`` runs for one revision (``make final``, ``make -k checks``,
+``signoff run signoff/tce.toml --release -j 8``).
+
+What was not run
+----------------
+
+* Sign-off's DRC ran the deck on 83 of the die's 414 windows in each run, as
+  it does by design. The other windows were not checked.
+* No sign-off run used another draw of mutants (``--seed``) in this round. The
+  survivors of the seed-2 draw are in ``freeze_pass.rst``.
