@@ -23,6 +23,10 @@ checks         ``make checks`` within that ``make signoff``, on the routed
                netlists of the freeze layouts
 ============== ===============================================================
 
+The recorded ``make signoff`` from an empty build at commit 5cfbfe5 rebuilt
+both layouts byte for byte and gave the same sign-off figures
+(``runs/release.rst``), so every figure below stands for it too.
+
 The flow's slow and fast corners use the kit's SS (0.63 V, 100 C) and FF
 (0.77 V, 0 C) libraries. Sign-off times SS, TT (0.70 V, 25 C) and FF, and
 takes power and IR drop at TT.
