@@ -8,7 +8,8 @@ their driving cells, one corner a session (``flow/views.tcl``). The NPU's timing
 uses these models, so we compared them port by port with the flat routed
 block. The figures come from the freeze layouts of both revisions (RTL
 2327ac7, layouts made at commit d7e1477 by ``make final``), checked with
-``make check-model`` at commit e616493. A newer build will change them.
+``make check-model`` at commit e616493. The same check on the empty-build
+rebuild of ``release.rst`` gave the same largest differences.
 
 Method
 ------
