@@ -120,6 +120,44 @@ which holds the new ``runs/signoff.csv``, with the commands that ``make
 release`` runs for one revision (``make final``, ``make -k checks``,
 ``signoff run signoff/tce.toml --release -j 8``).
 
+Hand-off views
+--------------
+
+``make handoff`` ran in the same checkout at commit e829aae (clean tree) and
+collected the views of both revisions. Every hand-off SDC read on the routed
+netlist at its own corner with no message, and its slacks lay beside the
+flow's:
+
+::
+
+  slack func  slow hand-off SDC: setup    28.2 ps, hold   23.6 ps   flow (slow): setup    28.2 ps, hold   18.9 ps
+  slack func  fast hand-off SDC: setup   250.6 ps, hold    9.4 ps   flow (fast): setup   241.2 ps, hold    6.3 ps
+  hand-off views of base in build/handoff/base
+  slack func  slow hand-off SDC: setup    25.4 ps, hold   27.1 ps   flow (slow): setup    25.4 ps, hold   27.1 ps
+  slack func  fast hand-off SDC: setup   251.9 ps, hold    8.9 ps   flow (fast): setup   241.0 ps, hold    8.6 ps
+  hand-off views of zm in build/handoff/zm
+
+From the manifests (size in bytes and the first 16 digits of SHA-256):
+
+====================== ================================ ================================
+File                   Base                             Zero-mask
+====================== ================================ ================================
+``tce.gds``            159,104,152 0eaf469511655a96     167,351,152 e2240c85403708ce
+``tce.lef``            2,835,706 ae6c6902b19a17de       3,091,975 463f13cfbcf9741a
+``tce.v``              18,285,838 bcc9cc8899ce956c      19,942,584 92bba75e603e0b7f
+``tce_slow.lib``       4,128,140 c5f605a94e264569       4,132,457 ade08deff5c07309
+``tce_fast.lib``       4,250,412 ad5691e055019ca8       4,334,758 4b0930968099af6a
+``tce_slow.spef``      113,789,301 f6f1fe8e9fb32984     121,952,622 32a8b977b09a9934
+``tce_fast.spef``      same as slow                     same as slow
+``tce_func_slow.sdc``  5,877 cc998013d99e8d20           5,873 f8233e9482eef6f8
+``tce_func_fast.sdc``  5,876 2cd1122525efaeb2           5,872 a5d1814041bf7f20
+``tce_shift_slow.sdc`` 4,998 5696b333e689dc7f           4,994 3a17aaf437979398
+``tce_shift_fast.sdc`` 4,998 74d451860421796b           4,994 2f301b84d6253144
+====================== ================================ ================================
+
+The two abstracts differ only inside the block's obstructions. Their pins and
+outline are equal (``make check-abstract``).
+
 What was not run
 ----------------
 
