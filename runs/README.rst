@@ -45,6 +45,9 @@ only, so every slack on their paths is an estimate.
 15  5cfbfe5 zm    sign-off,    +34.0     0       +8.9                     14,283     ``release.rst``
                   recorded,
                   PASS
+16  e829aae base  sign-off,    +35.9     0       +6.6                     13,292     ``release.rst``
+                  release,
+                  PASS
 === ======= ===== ============ ========= ======= ======= ========= ====== ========== ======================
 
 Rows 5 and 6 rebuild rows 2 and 3 from the stitching stage on, after the fixes
@@ -58,4 +61,5 @@ corner.
 Rows 12 and 13 rebuild both revisions from an empty build in a clean
 checkout. Their layouts equal those of rows 7 and 8 byte for byte, and rows 14
 and 15 are the recorded ``make signoff`` on them, which wrote
-``runs/signoff.csv``.
+``runs/signoff.csv``. Row 16 is the base's release run, which compares its
+figures with that record.

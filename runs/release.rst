@@ -115,10 +115,28 @@ CI and releases compare figures with the record; write it in a run of your
 own``), which a first try of ``make release`` met at once. The release target
 now runs without recording, after a recorded ``make signoff``.
 
-The release run of the base started from the same checkout at commit e829aae,
+The release run of the base ran from the same checkout at commit e829aae,
 which holds the new ``runs/signoff.csv``, with the commands that ``make
 release`` runs for one revision (``make final``, ``make -k checks``,
-``signoff run signoff/tce.toml --release -j 8``).
+``signoff run signoff/tce.toml --release -j 8``). The stages were up to date,
+the project checks passed (the timing model and abstract checks among them),
+and sign-off passed in 65 minutes with nothing open. Under the release bars
+the record check compares the run with ``runs/signoff.csv``:
+
+::
+
+  PASS  mutants      2 of 2 items passed, 2904 s
+  PASS  sdc          21 of 21 items passed, 3889 s
+  PASS  goals        8 of 8 items passed, 0 s
+  PASS  record       28 of 28 items passed, 0 s
+     setup_slack_ns 0.035895, recorded as 0.035895 (within 0.0188)
+     hold_slack_ns 0.006638, recorded as 0.006638 (within 0.0188)
+     power_mw 70.605, recorded as 70.605 (within 1.41)
+  SIGNOFF PASS tce: 29 passed; not applicable: frozen, antenna, rebuilt,
+  levels, faults
+
+The drop's release run started from the same checkout right after, at 10
+cores. Its result is not part of this record.
 
 Hand-off views
 --------------
