@@ -48,6 +48,16 @@ only, so every slack on their paths is an estimate.
 16  e829aae base  sign-off,    +35.9     0       +6.6                     13,292     ``release.rst``
                   release,
                   PASS
+17  73c0eba base  final, empty +28.2     0       +6.3    140       0      13,291     ``release.rst``
+                  build
+18  73c0eba zm    final, empty +25.4     0       +8.6    149       0      14,282     ``release.rst``
+                  build
+19  73c0eba base  sign-off,    +35.9     0       +6.6                     13,292     ``release.rst``
+                  release 1.0,
+                  PASS
+20  73c0eba zm    sign-off,    +34.0     0       +8.9                     14,283     ``release.rst``
+                  release 1.0,
+                  PASS
 === ======= ===== ============ ========= ======= ======= ========= ====== ========== ======================
 
 Rows 5 and 6 rebuild rows 2 and 3 from the stitching stage on, after the fixes
@@ -62,4 +72,11 @@ Rows 12 and 13 rebuild both revisions from an empty build in a clean
 checkout. Their layouts equal those of rows 7 and 8 byte for byte, and rows 14
 and 15 are the recorded ``make signoff`` on them, which wrote
 ``runs/signoff.csv``. Row 16 is the base's release run, which compares its
-figures with that record.
+figures with that record. The drop's release run at e829aae was cut off when
+the machine stopped and gave no result.
+
+Rows 17 to 20 are release 1.0: a clean checkout of 73c0eba rebuilt both
+revisions from an empty build (routed netlists, abstracts, timing models and
+SPEF equal by SHA-256 to those of rows 12 and 13), and ``make release`` ran
+both release runs, each SIGNOFF PASS with nothing open and all 28 recorded
+figures matched, and ``make handoff``.

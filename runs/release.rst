@@ -136,7 +136,8 @@ the record check compares the run with ``runs/signoff.csv``:
   levels, faults
 
 The drop's release run started from the same checkout right after, at 10
-cores. Its result is not part of this record.
+cores. The machine stopped during it and its build folder was lost, so it gave
+no result. Both release runs were made again for 1.0 (below).
 
 Hand-off views
 --------------
@@ -175,6 +176,89 @@ File                   Base                             Zero-mask
 
 The two abstracts differ only inside the block's obstructions. Their pins and
 outline are equal (``make check-abstract``).
+
+Release 1.0 at commit 73c0eba
+-----------------------------
+
+A clean clone of commit 73c0eba, with ``build/`` pointing at an empty folder,
+ran ``make final`` for both revisions side by side at 5 threads (14 minutes
+for both), then ``make release``: for each revision, base first, ``make -k
+checks`` and ``signoff run --release -j 8``, then ``make handoff``. The flow's
+stages were found up to date, and the whole ``make release`` took 143
+minutes. Commit 73c0eba differs from e829aae only in records (README and
+``runs/``), so the sign-off inputs are those of the runs above.
+
+The rebuild gave the same results as the empty build of 79b129c. The routed
+netlists, abstracts, Liberty models and SPEF of both revisions have the same
+SHA-256 as in the manifests above, and the flow's own timing was the same
+(base setup +28.2 ps at slow and hold +6.3 ps at fast, drop +25.4 and +8.6 ps;
+TNS 0; global-route overflow 140 and 149; no router marker). Each GDS has
+the same size as before but another digest: a GDS stream holds the time at
+which it was written (``BGNLIB`` 2026-12-21 09:54 UTC for the base), and the
+streams were not compared further.
+
+The project checks passed on both revisions: power-up, scan shift through all
+16 chains of the placed and the routed netlist, the routed layout check (the
+drop against the base), the routed netlist proved equal to the RTL, the timing
+model check (largest difference +1.7 ps in the base, +1.9 ps in the drop) and
+the abstract check.
+
+The base's release run passed in 72 minutes with nothing open
+(``not_run`` empty, ``release`` true in its ``report.json``), and every
+recorded figure matched:
+
+::
+
+  signoff 1.6d: tce (block, asap7)
+  PASS  slack        48 of 48 items passed, 1164 s
+  PASS  ir           2 of 2 items passed, 2290 s
+  PASS  drc          3 of 3 items passed, 3012 s
+  PASS  mutants      2 of 2 items passed, 3091 s
+  PASS  sdc          21 of 21 items passed, 4338 s
+  PASS  goals        8 of 8 items passed, 0 s
+  PASS  record       28 of 28 items passed, 0 s
+     setup_slack_ns 0.035895, recorded as 0.035895 (within 0.0188)
+     hold_slack_ns 0.006638, recorded as 0.006638 (within 0.0188)
+     power_mw 70.605, recorded as 70.605 (within 1.41)
+  SIGNOFF PASS tce: 29 passed; not applicable: frozen, antenna, rebuilt,
+  levels, faults
+
+The drop's release run passed in 63 minutes with nothing open, [frozen]
+against the base included:
+
+::
+
+  signoff 1.6d: tce_zm (block, asap7)
+  PASS  frozen       4 of 4 items passed, 574 s
+  PASS  rtl          7 of 7 items passed, 1852 s
+     note: not a full proof: 1 of 57099 compare points rest on 20000 random
+     cycles (u_compress.u_ctrl.judge_past_top)
+  PASS  ir           2 of 2 items passed, 2100 s
+  PASS  drc          3 of 3 items passed, 2859 s
+  PASS  mutants      2 of 2 items passed, 2995 s
+  PASS  sdc          21 of 21 items passed, 3748 s
+  PASS  goals        8 of 8 items passed, 0 s
+  PASS  record       28 of 28 items passed, 0 s
+     setup_slack_ns 0.034007, recorded as 0.034007 (within 0.0188)
+     hold_slack_ns 0.00888, recorded as 0.00888 (within 0.0188)
+     power_mw 71.625, recorded as 71.625 (within 1.43)
+  SIGNOFF PASS tce_zm: 30 passed; not applicable: antenna, rebuilt, levels,
+  faults
+
+The drop's rtl check leaves the same one register to random cycles as
+before; ``make check-equiv-final`` in the checks ahead of the run proved the
+drop's whole routed netlist equal to its RTL (``closure.rst``).
+
+``make handoff`` then collected the views of both revisions. Every hand-off
+SDC read on the routed netlist at its own corner with no message, with the
+same slacks as at e829aae (above), and the manifests name commit 73c0eba with
+a clean tree. Their digests equal those in the table above except the GDS:
+
+====================== ================================ ================================
+File                   Base                             Zero-mask
+====================== ================================ ================================
+``tce.gds``            159,104,152 bd9cbb6066f3182f     167,351,152 8e577e748bd06d58
+====================== ================================ ================================
 
 What was not run
 ----------------
