@@ -251,6 +251,41 @@ which lists 135 overflowing edges, all but one horizontal. The first route put
 None of these edges was over the real track count, and detailed routing
 ended with no marker.
 
+Global-route congestion of the drop
+-----------------------------------
+
+.. image:: ../doc/images/tce_zm_congestion.png
+   :width: 420
+   :alt: routing congestion heat map of a re-route of the zero-mask revision
+
+``doc/images/tce_zm_congestion.png`` is drawn the same way (``make
+congestion-picture REV=zm``) from the drop's ``8_grt.def`` of the release 1.0
+build (``release.rst``), whose layout is the signed-off one. The re-route
+overflowed nowhere (23.7% of the capacity used, 45.9% of M2 and 15.8% of M6),
+against the flow's 24.0% with 149 edges over, 145 of them on M6. The flow's
+report after repair lists 145 overflowing edges, all horizontal:
+
+* The staging pair holds 117: 86 along the east edge of ``u_wr_stage1`` and
+  in the strip beside it (x 195 um and more, y under 50 um) and 31 along the
+  west edge of ``u_wr_stage0`` (x 135 to 150 um), for the same reason as in
+  the base.
+* 15 lie along the south end of the header-line pair (x 22 to 54 um, y 84 to
+  96 um). The nets there are of ``u_fetch`` and ``u_expand`` (47 and 41 of
+  the nets that the report lists for these edges), and the drop's expand
+  logic is larger than the base's (the synthesis report of each build counts
+  11,008 cells in ``tce_expand`` and ``tce_exp_lane`` against 7,122). The
+  picture shows this foot of the pair as the reddest spot outside the staging
+  strip. The base had none here and 14 at the pair's north end, where the
+  drop has one.
+* 7 lie on the line y 87 to 93 um, at the foot of the reorder-buffer pair
+  and west of it (x 116 to 186 um), 2 at (84 to 87, 140) um, and 3 over the
+  south part of ``u_wr_stage1`` (x 181 to 194 um, y 1 to 13 um).
+
+As in the base, none was over the real track count, and detailed routing
+ended with no marker. Wider spacing of the header-line pair's south end from
+the read logic, or a soft blockage along it, would be tried first if the
+drop's routing had to gain room.
+
 Not checked
 -----------
 
@@ -259,7 +294,6 @@ Not checked
   that matched sign-off covered only the base's ``func`` SS inputs.
 * The worst path from an SRAM has no line of its own in sign-off's table, so
   its slack rests on the router's timer alone.
-* The drop's congestion was not drawn.
 * ``make worst-paths`` was repeated for the base on the recorded sign-off run
   of the empty build (``release.rst``), whose layout equals the freeze
   layout byte for byte. Every slack and difference in the base's table came
