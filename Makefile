@@ -3,32 +3,37 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := test
 
 # REVISION AND BUILD LAYOUT
+# base and zm are the revisions of release 1.0, overlap and zm_overlap add the overlapped expand commands of
+# release 1.1 to each. Every revision but the base is built from a patched copy of the 1.0 sources.
+REVISIONS := base zm overlap zm_overlap
 REV ?= base
+# The revisions that make signoff, release and handoff take, in this order.
+REVS ?= $(REVISIONS)
 # The recorded layouts were made at 5 threads. Placement and routing repeat exactly only at the same count.
 THREADS ?= 5
 FLOW_HOME ?= /opt/orfs/flow
 B := build/$(REV)
 export REV_DIR := $(B)
 LOGS := $(B)/logs
-ifeq ($(REV),base)
-SRC :=
-else ifeq ($(REV),zm)
-SRC := build/zm/src/
-else
-$(error REV must be base or zm)
+ifneq ($(filter $(REVISIONS),$(REV)),$(REV))
+$(error REV must be one of $(REVISIONS))
 endif
+SRC := $(if $(filter-out base,$(REV)),$(B)/src/)
+DESIGN := $(SRC)design.json
+CONFIG := signoff/tce$(if $(filter-out base,$(REV)),_$(REV)).toml
 
 # DESIGN
-json = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(*$(1))')
-export TOP := $(call json,[d["top"]])
-RTL_FILES := $(addprefix $(SRC),$(call json,d["files"]))
-MODEL_FILES := $(addprefix $(SRC),$(wildcard tb/models/*.sv))
-BENCH_TOP := $(call json,[d["bench"]["top"]])
-BENCH_FILES := $(addprefix $(SRC),$(call json,d["bench"]["files"]))
-BENCH_INC := $(addprefix $(SRC),$(call json,d["bench"]["inc"]))
-BENCH_TIMESCALE := $(call json,[d["bench"]["timescale"]])
-BENCH_PERIOD := $(call json,[d["clocks"][0]["period_ns"]])
-CONFIG := signoff/$(if $(filter zm,$(REV)),tce_zm,tce).toml
+# A patched revision's description exists only once its sources are made, so these are read when a recipe
+# needs them, after the prerequisites.
+json = $(shell python3 -c 'import json; d = json.load(open("$(1)")); print(*$(2))')
+export TOP := $(call json,design.json,[d["top"]])
+RTL_FILES = $(call json,$(DESIGN),d["files"])
+MODEL_FILES = $(wildcard $(SRC)tb/models/*.sv)
+BENCH_TOP = $(call json,$(DESIGN),[d["bench"]["top"]])
+BENCH_FILES = $(call json,$(DESIGN),d["bench"]["files"])
+BENCH_INC = $(call json,$(DESIGN),d["bench"]["inc"])
+BENCH_TIMESCALE = $(call json,$(DESIGN),[d["bench"]["timescale"]])
+BENCH_PERIOD = $(call json,$(DESIGN),[d["clocks"][0]["period_ns"]])
 PLACED := $(B)/6_place
 
 -include flow/config.mk
@@ -51,31 +56,38 @@ else \
 fi
 endef
 
-.PHONY: FORCE test synth place equiv early zm-src sim signoff
+.PHONY: FORCE test src synth place equiv early sim signoff
 
 -include flow/flow.mk
 -include flow/back.mk
 
-# ZERO-MASK SOURCES
+# PATCHED SOURCES
+# rtl, tb and design.json are copied, the revision's patches applied in name order (zero mask first), and
+# design.json's paths rewritten into the copy. The patches go to design.json before the rewrite, because
+# they may add files and runs.
 ZM_PATCHES := $(sort $(wildcard eco/zero_mask/*.patch))
-ZM_INPUTS := design.json $(sort $(wildcard rtl/*.sv tb/*.sv tb/*/*.sv tb/*.svh)) $(ZM_PATCHES)
-ZM_COPY = rm -rf build/zm/src/rtl build/zm/src/tb && mkdir -p build/zm/src && cp -r rtl tb build/zm/src/ \
-  && for patch in $(ZM_PATCHES); do patch -p1 -d build/zm/src < $$patch || exit 1; done \
-  && python3 -c 'import json; d = json.load(open("design.json")); at = lambda names: ["build/zm/src/" + name for name in names]; \
+OVERLAP_PATCHES := $(sort $(wildcard eco/overlap/*.patch))
+PATCHES := $(if $(filter zm zm_overlap,$(REV)),$(ZM_PATCHES)) $(if $(filter overlap zm_overlap,$(REV)),$(OVERLAP_PATCHES))
+SRC_INPUTS := design.json $(sort $(wildcard rtl/*.sv tb/*.sv tb/*/*.sv tb/*.svh)) $(PATCHES)
+SRC_COPY = rm -rf $(SRC)rtl $(SRC)tb && mkdir -p $(SRC) && cp -r rtl tb design.json $(SRC) \
+  && for patch in $(PATCHES); do echo "$$patch"; patch -p1 -f --no-backup-if-mismatch -d $(SRC) < $$patch || exit 1; done \
+  && python3 -c 'import json, sys; src = sys.argv[1]; d = json.load(open(src + "design.json")); at = lambda names: [src + name for name in names]; \
        d["files"] = at(d["files"]); d["bench"]["files"] = at(d["bench"]["files"]); d["bench"]["inc"] = at(d["bench"]["inc"]); \
-       json.dump(d, open("build/zm/src/design.json", "w"), indent=2)'
+       json.dump(d, open(src + "design.json", "w"), indent=2)' $(SRC)
 
-zm-src: build/zm/src/design.json
+src: $(if $(SRC),$(DESIGN))
 
-build/zm/src/design.json: FORCE
-	$(call stage,$@,$(ZM_INPUTS),,$(ZM_COPY))
+ifneq ($(SRC),)
+$(DESIGN): FORCE
+	$(call stage,$@,$(SRC_INPUTS),,$(SRC_COPY))
+endif
 
 # SYNTHESIS
 SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/func.sdc
 
 synth: $(B)/1_synth.v
 
-$(B)/1_synth.v: FORCE $(if $(SRC),build/zm/src/design.json)
+$(B)/1_synth.v: FORCE $(if $(SRC),$(DESIGN))
 	$(call stage,$@,$(SYNTH_INPUTS),$(SLOW_LIBS),\
 	  SYNTH_SDC=constraints/func.sdc $(SYNTH_RUN) $(B) $(RTL_FILES) > $(LOGS)/1_synth.log 2>&1 \
 	  && cp constraints/func.sdc $(B)/1_synth.sdc)
@@ -97,12 +109,12 @@ early: $(PLACED).def
 
 # SIMULATION
 # RUN picks one entry of the bench's plusargs, for example RUN=+test=workload.
-SIM_RUNS = $(if $(RUN),"$(RUN)",$(shell python3 -c 'import json; print(*["\"%s\"" % run for run in json.load(open("design.json"))["bench"]["plusargs"]])'))
+SIM_RUNS = $(if $(RUN),"$(RUN)",$(shell python3 -c 'import json; print(*["\"%s\"" % run for run in json.load(open("$(DESIGN)"))["bench"]["plusargs"]])'))
 SEED ?= 1
 # The RTL instantiates the kit's clock gate, whose model comes from the kit.
 KIT_MODELS = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
-sim: $(if $(SRC),build/zm/src/design.json)
+sim: $(if $(SRC),$(DESIGN))
 	@mkdir -p $(B)/sim
 	@printf '%s\n' $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES) $(addprefix -I ,$(BENCH_INC)) $(addprefix -v ,$(KIT_MODELS)) > $(B)/sim/files.f
 	@failed=0; \
@@ -119,12 +131,12 @@ sim: $(if $(SRC),build/zm/src/design.json)
 	exit $$failed
 
 # RELEASE
-# A release is the whole sign-off of both revisions under the release bars, where nothing may be open and the
-# main figures must lie near runs/signoff.csv. Sign-off records no figures in a release, so a recorded
-# make signoff comes first. The hand-off views are collected after it.
+# A release is the whole sign-off of the revisions in REVS under the release bars, where nothing may be open
+# and the main figures must lie near runs/signoff.csv. Sign-off records no figures in a release, so a
+# recorded make signoff comes first. The hand-off views are collected after it.
 .PHONY: release
 release:
-	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release RECORD_REVS=
 	$(MAKE) --no-print-directory handoff
 
 # TESTS
@@ -162,22 +174,27 @@ test-layout-check: check-layout
 # PROJECT CHECKS
 # Checks that sign-off does not make: the RTL from power-up in four states (an expand included), a
 # pattern shifted through every scan chain of the placed and the routed netlist, the routed layout
-# against the floorplan's rules, the drop's also against the base's macros, keep-out and pins, the routed
-# netlist against the RTL, and the hand-off views: the timing models against the flat block and the
-# abstract against the layout.
+# against the floorplan's rules, every other revision's also against the base's macros, keep-out and
+# pins, the routed netlist against the RTL, and the hand-off views: the timing models against the flat
+# block and the abstract against the layout.
 .PHONY: checks check-power-up check-scan check-final-layout check-equiv-final
 checks: check-power-up check-scan check-final-layout check-equiv-final check-model check-abstract
 
-check-power-up: $(if $(SRC),build/zm/src/design.json)
-	python3 scripts/power_up.py --design $(SRC)design.json --macros tb/models --work $(B)/power_up \
+check-power-up: $(if $(SRC),$(DESIGN))
+	python3 scripts/power_up.py --design $(DESIGN) --macros tb/models --work $(B)/power_up \
 	  --simulate "$(SIM_CHECK) rtl"
 
 check-scan: $(PLACED).v $(B)/11_final.v
 	python3 scripts/scan_shift.py $(PLACED).v --work $(B)/scan_shift_placed --simulate "$(SIM_CHECK) gate"
 	python3 scripts/scan_shift.py $(B)/11_final.v --work $(B)/scan_shift_final --simulate "$(SIM_CHECK) gate"
 
+# flow.mk hands the base's placed layout to the check for zm alone, and stays as released because the
+# placement stamps hash it. The check therefore sees every revision but the base as zm. The setting needs
+# override, because REV comes from the command line, and private, so that no stage below sees it.
+check-layout: override private REV := $(if $(filter-out base,$(REV)),zm,$(REV))
+
 check-final-layout: $(B)/11_final.def
-	python3 scripts/check_floorplan.py $(B)/11_final.def $(if $(filter zm,$(REV)),--reference build/base/11_final.def)
+	python3 scripts/check_floorplan.py $(B)/11_final.def $(if $(filter-out base,$(REV)),--reference build/base/11_final.def)
 
 # The routed netlist is proved against the RTL here as well, because sign-off's proof of the drop leaves
 # one register to random cycles (runs/closure.rst).
@@ -194,21 +211,25 @@ check-model:
 	python3 scripts/check_model.py $(B) --run "$(PNR_RUN)" --work $(VIEW_CHECKS)/model
 
 check-abstract:
-	python3 scripts/check_abstract.py $(B)/11_final.lef $(B)/11_final.def $(if $(filter zm,$(REV)),--reference build/base/11_final.lef)
+	python3 scripts/check_abstract.py $(B)/11_final.lef $(B)/11_final.def $(if $(filter-out base,$(REV)),--reference build/base/11_final.lef)
 
 # SIGN-OFF
-# Whole runs take most of the machine's memory, so the two revisions run one after the other. The base
-# comes first, because the drop's layout check compares against it.
+# Whole runs take most of the machine's memory, so the revisions run one after the other. The base comes
+# first, because every other revision's layout check and [frozen] compare against its layout.
+# Only the 1.1 revisions are recorded. The released rows of base and zm in runs/signoff.csv stay as they
+# are, and their runs are compared with them.
 # Every check runs even after an earlier one failed, and the target fails if any did.
 SIGNOFF_CORES ?= 8
-SIGNOFF_FLAGS ?= --record
+SIGNOFF_FLAGS ?=
+RECORD_REVS ?= overlap zm_overlap
 signoff:
 	@failed=0; \
-	for rev in base zm; do \
-	  config=signoff/$$( [ $$rev = base ] && echo tce || echo tce_zm ).toml; \
+	for rev in $(filter $(REVS),$(REVISIONS)); do \
+	  config=signoff/tce$$( [ $$rev = base ] || echo _$$rev ).toml; \
+	  record=$$( case " $(RECORD_REVS) " in *" $$rev "*) echo --record;; esac ); \
 	  $(MAKE) --no-print-directory final REV=$$rev || exit 1; \
 	  $(MAKE) --no-print-directory -k checks REV=$$rev || failed=1; \
-	  signoff run $$config $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) > build/$$rev/logs/signoff.log 2>&1 || failed=1; \
+	  signoff run $$config $(SIGNOFF_FLAGS) $$record -j $(SIGNOFF_CORES) > build/$$rev/logs/signoff.log 2>&1 || failed=1; \
 	  tail -n 3 build/$$rev/logs/signoff.log; \
 	done; \
 	exit $$failed

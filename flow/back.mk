@@ -97,7 +97,7 @@ $(FINAL).png: $(FINAL).def FORCE
 	    openroad -no_init -exit flow/layout_picture.tcl > $(LOGS)/11_picture.log 2>&1)
 
 # HAND-OFF
-# Views of both revisions under stable names, with stand-alone constraints of each mode and a manifest.
+# Views of each revision in REVS under stable names, with stand-alone constraints of each mode and a manifest.
 HANDOFF := build/handoff/$(REV)
 HANDOFF_MODES := func shift
 HANDOFF_FILES := $(TOP).gds:$(FINAL).gds $(TOP).lef:$(FINAL).lef $(TOP).v:$(FINAL).v \
@@ -107,8 +107,9 @@ HANDOFF_FILES := $(TOP).gds:$(FINAL).gds $(TOP).lef:$(FINAL).lef $(TOP).v:$(FINA
 .PHONY: handoff handoff-views check-handoff-sdc
 
 handoff:
-	$(MAKE) --no-print-directory handoff-views REV=base
-	$(MAKE) --no-print-directory handoff-views REV=zm
+	@for rev in $(filter $(REVS),$(REVISIONS)); do \
+	  $(MAKE) --no-print-directory handoff-views REV=$$rev || exit 1; \
+	done
 
 # A hand-off SDC read on the routed netlist at one corner: $(call check_sdc,SDC,MODE,CORNER)
 check_sdc = mkdir -p $(B)/handoff_check && \
