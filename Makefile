@@ -141,7 +141,7 @@ release:
 
 # TESTS
 # Every step runs even after an earlier one failed, and the summary counts them.
-TEST_STEPS = model-tests bench flow equivalence early-signoff layout-check
+TEST_STEPS = model-tests bench overlap-sources overlap-bench flow equivalence early-signoff layout-check
 .PHONY: $(addprefix test-,$(TEST_STEPS))
 
 test:
@@ -161,7 +161,16 @@ test-model-tests:
 	python3 -m pytest -q model tests
 
 test-bench:
-	signoff run signoff/tce.toml --only lock,design,bench,coverage,mutants
+	signoff run signoff/tce.toml --only lock,design,bench,coverage,mutants --out build/test/signoff_tce
+
+# Every overlap patch must apply to both 1.0 trees.
+test-overlap-sources:
+	$(MAKE) --no-print-directory src REV=overlap
+	$(MAKE) --no-print-directory src REV=zm_overlap
+
+test-overlap-bench:
+	$(MAKE) --no-print-directory src REV=overlap
+	signoff run signoff/tce_overlap.toml --only lock,design,bench --out build/test/signoff_overlap
 
 test-flow: place
 
