@@ -7,7 +7,7 @@ SHELL := /bin/bash
 # release 1.1 to each. Every revision but the base is built from a patched copy of the 1.0 sources.
 REVISIONS := base zm overlap zm_overlap
 REV ?= base
-# The revisions that make signoff, release and handoff take, in this order.
+# The revisions of make signoff, release and handoff. They always run in the order above, base first.
 REVS ?= $(REVISIONS)
 # The recorded layouts were made at 5 threads. Placement and routing repeat exactly only at the same count.
 THREADS ?= 5
