@@ -7,6 +7,12 @@ register clock domain (the AXI4-Lite slave with its interrupt), and the clock,
 reset and scan pins. This note specifies what is seen at those pins. Every
 figure that a testbench needs is given here once.
 
+The note covers releases 1.0 and 1.1 of both revisions. The two releases have
+the same pins, registers, stream format, error rules and read rules. In
+release 1.0 an expand command waits until the one before it has issued all its
+reads, while in release 1.1 expand commands overlap. Where the two differ, the
+rule of each release is given.
+
 Pins
 ----
 
@@ -287,21 +293,44 @@ Expand
 An expand command is taken on ``dma_xcmd``. The engine then delivers exactly
 ``count`` raw blocks on ``dma_out``, blocks ``first`` to ``first + count - 1``
 of the stream, and sends one completion on ``dma_xrsp`` after the last of them.
-Blocks and completions follow command order.
+A command is in flight from the cycle in which it is taken until its
+completion is transferred. Blocks and completions follow the order in which
+the commands were taken, however many are in flight, and a malformed command
+keeps its place in that order like any other.
 
-Reads:
+Taking commands:
+
+* Release 1.0 takes a command only when every read of the command before it
+  has been issued and three read tags are free.
+* Release 1.1 takes a command only when the engine has room for another
+  command in flight, every earlier command has issued its last index read,
+  and read tags are free for the command's first reads (at most three). These
+  are the index reads that hold its first entries and, after a header-cache
+  hit, its first stream read. A tag is free when no outstanding read holds it
+  and no command already taken has set it aside for its own first reads. The
+  number of commands that the engine holds in flight is not fixed at the pins.
+* In both releases ``dma_xcmd_ready`` follows the rule under Handshakes.
+
+In release 1.1 the index reads of all commands therefore leave in command
+order, and stream reads of different commands can interleave. A long command
+is overlapped only once all its index reads have been issued. With one read
+ID, data of a later command can return before data of an earlier one. The
+engine takes read data in the order in which it returns and holds a later
+command's data until that command's turn.
+
+Reads follow the same rules in both releases, applied to each command on its
+own:
 
 * The engine reads the index entries ``first`` to ``first + count`` and the
   stream bytes that hold those blocks, in reads of up to 256 bytes (8 beats)
   that never cross a 256-byte boundary. Index and stream reads of one command
   may alternate.
-* A stream read is issued only for bytes that the index entries received so
-  far show to belong to the command's blocks, except the first stream read
-  after a header-cache hit, which covers the first block as the cached entry
-  places it. No read passes the stream's end as the index gives it, and no
-  read is issued for blocks of a command after an error has been seen in it.
-* A command is taken only when the previous command's reads have all been
-  issued and three read tags are free.
+* A stream read is issued only for bytes that the command's own index
+  entries received so far show to belong to its blocks, except the first
+  stream read after a header-cache hit, which covers the first block as the
+  cached entry places it. No read passes the stream's end as the index gives
+  it, and no read is issued for blocks of a command after an error has been
+  seen in it.
 
 Header cache:
 
@@ -312,7 +341,8 @@ Header cache:
   rising edge at which ``axi_arvalid`` is high for that stream read. The bound
   holds when the NoC takes each read address in the cycle it is offered. A
   cycle in which ``axi_arvalid`` is high and ``axi_arready`` low adds one cycle
-  to it.
+  to it, whichever command the offered read belongs to. In release 1.1 the
+  bound holds whatever commands are in flight ahead of the hit.
 * Every index line that arrives without an error response on the read channel
   may be installed in the cache. A line whose entries fail the checks below is
   not installed.
@@ -347,6 +377,10 @@ engine may deliver as zeros every block of the command not yet delivered. A
 command that meets several faults may report the bits of all of them. The
 count is exact in every case.
 
+Errors belong to one command in both releases. A fault in a command's reads,
+entries or blocks changes the blocks, status and reads of that command only,
+and of no other command in flight.
+
 Nothing else is checked. A lane of width 0 decodes as four zero deltas
 whatever its mask, padding bits are ignored, and base plus delta is taken
 modulo 256. A hand-made block can therefore decode without error although no
@@ -357,6 +391,16 @@ T read tags of 256 bytes and a NoC latency of 200 ns, reads are bounded by
 min(32, T x 256 x 0.941 / 200) bytes a cycle, and an expand of blocks of B
 bytes (stream and index) by that figure over B, and by one block a cycle.
 
+Short expands issued back to back are limited by the NoC round trip. In
+release 1.0 each command waits for the one before it to issue all its reads,
+and its stream reads after the first wait for its own index data, so every
+short command costs about one round trip. Expands of 16 blocks then run at about
+0.07 blocks a cycle. Release 1.1 must deliver at least 0.4 blocks a cycle in
+the testbench's access run, which issues 32 expands of 16 consecutive blocks
+back to back on a stream whose blocks average 39 nibbles. The figure is taken
+from the first block delivered to the last, at the NoC latency above, with
+every read address taken when offered and ``dma_out_ready`` high.
+
 Read IDs
 ~~~~~~~~
 
@@ -366,7 +410,9 @@ may return in any order. The engine then buffers data out of order and
 releases it in order, which limits reads to about half the read channel. The
 engine changes mode only when no read is outstanding, and holds back new reads
 until then, so a register write or a register reset in the middle of traffic
-never changes how outstanding reads are matched.
+never changes how outstanding reads are matched. In release 1.1 this holds for
+the reads of every command in flight, and the engine may also hold back new
+commands until the new mode has taken effect.
 
 Completion status
 -----------------
@@ -429,14 +475,16 @@ edges of its clock after the pin rises.
 * While ``rst_n`` is low, and until its release reaches the logic, every ready
   and valid output of the DMA and AXI4 interfaces is low. A core reset alone
   drops every command in flight without completion, clears the header cache
-  and the counters, and resets the AXI4 master. As AXI4 requires, the NoC
-  must be reset with it. The registers keep their values.
+  and the counters, and resets the AXI4 master. In release 1.1 that means
+  every expand command taken and not yet completed, and none of them delivers
+  another block after the reset. As AXI4 requires, the NoC must be reset with
+  it. The registers keep their values.
 * While ``reg_rst_n`` is low, and until its release, every ready and valid
   output of the AXI4-Lite interface and ``irq`` are low. A register reset
-  alone returns every register to its reset value while core traffic goes on.
-  Completions seen while the register domain is in reset set no
-  ``IRQ_STATUS`` bit. A new read ID mode from the reset takes effect as after
-  a write.
+  alone returns every register to its reset value while core traffic goes on,
+  and every command in flight runs to its completion. Completions seen while
+  the register domain is in reset set no ``IRQ_STATUS`` bit. A new read ID
+  mode from the reset takes effect as after a write.
 * The first transfer after a reset ends can be made in the first cycle in
   which the port's ready is high.
 
@@ -458,6 +506,10 @@ Register write during traffic              ``AXI_ATTR`` applies to later
                                            applies once no read is outstanding.
 Cache clear against a lookup or install    As under Header cache: the lookup's
                                            hit is checked, the install dropped.
+Two expands in flight over the same index  Each command issues its own index and
+lines or stream bytes (release 1.1)        stream reads and delivers its own
+                                           blocks. Neither takes entries or
+                                           data from the other's reads.
 Two AXI4-Lite requests at once             The write is served first.
 Completion and ``IRQ_STATUS`` write in one A set wins over the clear.
 cycle
