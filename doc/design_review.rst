@@ -2,11 +2,13 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work, and a
-second set of cases was raised against it later. Each row gives the failing
+second set of cases was raised against it later. The overlapped expand
+commands of release 1.1 had a review of their own. Each row gives the failing
 case, its severity, the fix in the plan or the interface note, and the test or
-run that covers it. The state column gives the result of that run on the
-frozen RTL (commit 2327ac7) with the testbench of commit 84371a8, where all
-twelve runs pass on both revisions (``make sim``).
+run that covers it. In the first two tables the state column gives the result
+of that run on the frozen RTL of release 1.0 (commit 2327ac7) with the
+testbench of commit 84371a8, where all twelve runs pass on both revisions
+(``make sim``).
 
 First review
 ------------
@@ -72,7 +74,7 @@ First review
      - Index lines passing on the read channel are installed. The end entry
        is not looked up at all.
      - run ``test=access`` (back-to-back short expands, figure ``short_expand_blocks_per_cycle``)
-     - open: 16-block back-to-back expands run at 0.07 blocks a cycle (0.0695 base, 0.0714 drop, sign-off runs of ``runs/freeze_pass.rst``), because stream reads after the first wait for the index; no limit covers the figure
+     - open: 16-block back-to-back expands run at 0.07 blocks a cycle (0.0695 base, 0.0714 drop, sign-off runs of ``runs/freeze_pass.rst``), because stream reads after the first wait for the index; no limit covers the figure in release 1.0. Release 1.1 addresses it (cases 17 to 21), and the case stays open until release 1.1 is signed off
 
    * - 7
      - A lookup in flight at a miss refills the same line into a second way.
@@ -263,7 +265,8 @@ These fail no check and stay open:
    * - Back-to-back short expands run at about 0.07 blocks a cycle (case 6).
      - A command is taken only when the previous one has issued its reads,
        and no limit covers this figure. Changing it needs RTL work after the
-       freeze.
+       freeze. Release 1.1 overlaps expand commands to address it, with a
+       goal of its own.
      - bench figure ``short_expand_blocks_per_cycle`` in every sign-off run
    * - Mutant survivor 100 (``mark_older`` never set) changes only when
        stream reads are issued.
@@ -275,3 +278,102 @@ These fail no check and stay open:
        through them carry a 10% derate, and their timing, power and IR
        figures are estimates.
      - integration notes, SRAM macros
+
+Review of release 1.1
+---------------------
+
+The overlapped expand commands of release 1.1 were read against the
+requirements and against the interface note, plan, RTL and testbench of
+release 1.0, by a reviewer with no part in the change. The cases continue the
+numbering of the first review. The plan and the interface note carry the
+fixes. Every case stays open until its run has passed on both revisions of
+release 1.1, and none has run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 27 18 10
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - 17
+     - A 16-block miss is taken, and a 16-block hit four cycles later. The
+       hit's reads leave at once, the miss's stream reads only after its index
+       returns, so with one read ID the hit's beats come back first. The 1.0
+       one-ID path bypasses the reorder buffer and holds two beats, so
+       ``axi_rready`` stays low and the engine deadlocks.
+     - high
+     - Beats that arrive before their command's turn are parked in the
+       reorder buffer at ``{tag, beat}`` and released in command order, in
+       both ID modes. Beats in turn bypass it, and tags return to a free list
+       as their beats leave. A read ID mode change waits until no read is
+       outstanding.
+     - run to be named (a miss followed by hits back to back, in both ID
+       modes, checked for data and order); run ``test=access``, figure
+       ``short_expand_blocks_per_cycle``
+     - open
+
+   * - 18
+     - The workload's 4,096-block expand issues its index reads over about
+       4,000 cycles as the length FIFO drains. A 1-block hit taken at cycle
+       300 must issue its index read ahead of the long command's to meet the
+       8-cycle bound. Its length then lands among the long command's in the
+       length FIFO, and the long command's later blocks fail the header check
+       (status bit 2).
+     - high
+     - A command is taken only when every older command has issued its last
+       index read. The tags of its first reads (up to three) are reserved at
+       acceptance.
+     - run to be named (a short hit taken behind a long expand, checked for
+       data, status and hit-to-address); figures of run ``test=workload``
+     - open
+
+   * - 19
+     - A 20-block miss is taken, then three commands of count 0. In 1.0 the
+       completion entry of a well-formed command is queued with its first
+       index beat, about 220 cycles later, and a malformed command's at once.
+       With overlap the three malformed completions leave before the miss's.
+     - medium
+     - Every completion entry is queued at acceptance, in command order.
+     - run to be named (malformed commands between well-formed ones, with
+       misses and hits, checked for completion order)
+     - open
+
+   * - 20
+     - Back-to-back 1-block expands, as in the cache order check, are taken
+       every 2 to 4 cycles. Each lookup blocks installs for 3 to 4 cycles and
+       every new index beat overwrites the single install buffer, so most
+       lines are never installed and the expected hit and miss counts fail.
+     - medium
+     - Arriving index lines are queued for install and never dropped.
+     - run ``test=access`` (cache set and cache order checks, unchanged in
+       what they check); run to be named (overlapped commands, installs
+       counted)
+     - open
+
+   * - 21
+     - A table entry holding the whole 1.0 command state (about 300 flops)
+       in 14 entries adds 10,000 to 12,000 cells. The drop with overlap then
+       reaches 91,000 to 93,000 cells against the locked ceiling of 92,000,
+       and about 55% utilization in the frozen outline, where the drop already
+       overflows 149 global-route edges.
+     - medium
+     - An entry holds the command's fields and read-issue state (about 150
+       flops), and the beat pipeline state stays with the head command. The
+       depth (about 12) is fixed from trial synthesis and simulation at 8, 12
+       and 16 entries.
+     - run to be named (trial synthesis of both revisions with overlap at 8,
+       12 and 16 entries, cells and utilization); run to be named (placement
+       and global route of the drop with overlap in the frozen outline)
+     - open
+
+The same reading corrected the budget. A 16-block command needs about 3.5
+reads, because the read after a hit is the first stream read and the 21 bytes
+a block already include the index. The tag bound is therefore near 0.67
+blocks a cycle rather than 0.52, and the depth of the command table sets the
+access run's figure. The target stays as the interface note gives it. Taking a
+command's entries from cached lines was dropped from the plan, because a stale
+line would then cost data (run ``test=access``, stale line).
