@@ -285,9 +285,9 @@ Review of release 1.1
 The overlapped expand commands of release 1.1 were read against the
 requirements and against the interface note, plan, RTL and testbench of
 release 1.0, by a reviewer with no part in the change. The cases continue the
-numbering of the first review. The plan and the interface note carry the
-fixes. Every case stays open until its run has passed on both revisions of
-release 1.1, and none has run yet.
+numbering of the first review. The interface note carries the fixes that
+show at the pins. Every case stays open until its run has passed on both
+revisions of release 1.1, and none has run yet.
 
 .. list-table::
    :header-rows: 1
