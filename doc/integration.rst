@@ -31,6 +31,41 @@ The flow's slow and fast corners use the kit's SS (0.63 V, 100 C) and FF
 (0.77 V, 0 C) libraries. Sign-off times SS, TT (0.70 V, 25 C) and FF, and
 takes power and IR drop at TT.
 
+Releases
+--------
+
+Each release is built in both revisions, which make selects by ``REV``:
+
+======= ========== ================ ===================================
+Release Revision   ``REV``          Sign-off configuration
+======= ========== ================ ===================================
+1.0     base       ``base``         ``signoff/tce.toml``
+1.0     zero-mask  ``zm``           ``signoff/tce_zm.toml``
+1.1     base       ``overlap``      ``signoff/tce_overlap.toml``
+1.1     zero-mask  ``zm_overlap``   ``signoff/tce_zm_overlap.toml``
+======= ========== ================ ===================================
+
+Release 1.1 is a functional change to both revisions of 1.0. It is kept as a
+patch set under ``eco/overlap/``, which make applies to a copy of the 1.0
+sources, on top of the zero-mask patches for ``zm_overlap``. The outline,
+keep-out, macro placement, pin positions, power grid and constraints are those
+of 1.0, and no pin or register changes. At the pins 1.1 differs only in how
+expand commands are handled:
+
+* Expand commands overlap. A command can be taken while earlier ones still
+  wait for read data, once every earlier command has issued its last index
+  read and read tags are free for the new command's first reads.
+* Blocks and completions still leave in command order, and an error changes
+  only its own command.
+* Back-to-back short expands no longer wait a NoC round trip each, so they
+  run several times faster (target in the interface note, Expand). Long
+  expands, compression and the bound from a header hit to its read keep the
+  goals of 1.0.
+
+A DMA that offers expand commands as ``dma_xcmd_ready`` allows works with both
+releases. The figures in this note are those of release 1.0. Release 1.1 has
+none yet.
+
 Placement
 ---------
 
@@ -421,9 +456,10 @@ Known limitations
 
 * With one read ID per tag (``CTRL.READ_ID_PER_TAG``) and a NoC that reorders,
   reads reach about half the read channel.
-* Back-to-back short expands wait a NoC round trip each, because a command is
-  taken only when the previous one has issued its reads. Commands of 16 blocks
-  run at 0.070 blocks a cycle in the base and 0.071 in the drop (sign-off).
+* In release 1.0, back-to-back short expands wait a NoC round trip each,
+  because a command is taken only when the previous one has issued its reads.
+  Commands of 16 blocks run at 0.070 blocks a cycle in the base and 0.071 in
+  the drop (sign-off). Release 1.1 removes the wait (see Releases).
 * ``IRQ_STATUS`` can be set a cycle or two before the completion that sets it
   is transferred at the DMA pins.
 * The SRAMs have typical views only, so every timing figure on their paths is
