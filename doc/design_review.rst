@@ -311,8 +311,9 @@ revisions of release 1.1, and none has run yet.
        both ID modes. Beats in turn bypass it, and tags return to a free list
        as their beats leave. A read ID mode change waits until no read is
        outstanding.
-     - run to be named (a miss followed by hits back to back, in both ID
-       modes, checked for data and order); run ``test=access``, figure
+     - run ``test=latency``, its case of a miss followed by hits back to
+       back in both ID modes (``test=overlap_hits`` alone), checked for data
+       and order; run ``test=access``, figure
        ``short_expand_blocks_per_cycle``
      - open
 
@@ -327,8 +328,9 @@ revisions of release 1.1, and none has run yet.
      - A command is taken only when every older command has issued its last
        index read. The tags of its first reads (up to three) are reserved at
        acceptance.
-     - run to be named (a short hit taken behind a long expand, checked for
-       data, status and hit-to-address); figures of run ``test=workload``
+     - run ``test=latency``, its case of hits taken behind a 1,024-block
+       expand (``test=overlap_long`` alone), checked for data, status and
+       hit-to-address; figures of run ``test=workload``
      - open
 
    * - 19
@@ -338,8 +340,9 @@ revisions of release 1.1, and none has run yet.
        With overlap the three malformed completions leave before the miss's.
      - medium
      - Every completion entry is queued at acceptance, in command order.
-     - run to be named (malformed commands between well-formed ones, with
-       misses and hits, checked for completion order)
+     - run ``test=queue``, its case of malformed commands between misses
+       and hits (``test=overlap_malformed`` alone), checked for completion
+       order and status
      - open
 
    * - 20
@@ -350,8 +353,9 @@ revisions of release 1.1, and none has run yet.
      - medium
      - Arriving index lines are queued for install and never dropped.
      - run ``test=access`` (cache set and cache order checks, unchanged in
-       what they check); run to be named (overlapped commands, installs
-       counted)
+       what they check); run ``test=access``, its case of 128 one-block
+       misses queued at once and then all hit (``test=overlap_installs``
+       alone)
      - open
 
    * - 21
@@ -365,9 +369,10 @@ revisions of release 1.1, and none has run yet.
        flops), and the beat pipeline state stays with the head command. The
        depth (about 12) is fixed from trial synthesis and simulation at 8, 12
        and 16 entries.
-     - run to be named (trial synthesis of both revisions with overlap at 8,
-       12 and 16 entries, cells and utilization); run to be named (placement
-       and global route of the drop with overlap in the frozen outline)
+     - depth trial (``scripts/depth_trial.sh``) of both revisions with
+       overlap at 8, 12 and 16 entries, cells and utilization; placement and
+       routing of the drop with overlap in the frozen outline
+       (``make final REV=zm_overlap``)
      - open
 
 The same reading corrected the budget. A 16-block command needs about 3.5

@@ -341,8 +341,9 @@ Header cache:
   rising edge at which ``axi_arvalid`` is high for that stream read. The bound
   holds when the NoC takes each read address in the cycle it is offered. A
   cycle in which ``axi_arvalid`` is high and ``axi_arready`` low adds one cycle
-  to it, whichever command the offered read belongs to. In release 1.1 the
-  bound holds whatever commands are in flight ahead of the hit.
+  to it, whichever command the offered read belongs to. So does a cycle in
+  which a read ID mode change holds new reads back (Read IDs). In release 1.1
+  the bound holds whatever commands are in flight ahead of the hit.
 * Every index line that arrives without an error response on the read channel
   may be installed in the cache. A line whose entries fail the checks below is
   not installed.
