@@ -15,7 +15,7 @@ make --no-print-directory src REV="$rev" > /dev/null
 package=build/$rev/src/rtl/tce_pkg.sv
 grep -Eq "CMD_TABLE_DEPTH += +[0-9]+;" "$package" || { echo "no CMD_TABLE_DEPTH in $package"; exit 1; }
 sed -E "s/(CMD_TABLE_DEPTH += +)[0-9]+;/\1$depth;/" "$package" > "$trial/tce_pkg.sv"
-patches=$(ls eco/overlap/*.patch)
+patches=$(echo eco/overlap/*.patch)
 if ! cmp -s "$package" "$trial/tce_pkg.sv"; then
   diff -u --label a/rtl/tce_pkg.sv --label b/rtl/tce_pkg.sv "$package" "$trial/tce_pkg.sv" > "$trial/depth.patch" || true
   patches="$patches $trial/depth.patch"
