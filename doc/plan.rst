@@ -175,6 +175,187 @@ beats (a block of up to 82 nibbles can start at nibble 63), take the header and
 mask word, compute the lane offsets, extract and unpack the lanes, add the
 base and map the codes back.
 
+Overlapped expand commands (release 1.1)
+----------------------------------------
+
+In release 1.1 the fetch unit holds up to ``CMD_TABLE_DEPTH`` expand commands
+in flight (``tce_pkg``, 12). The change is the patch
+``eco/overlap/01-fetch.patch``, which applies to the 1.0 sources of both
+revisions. The pins behave as the interface note (*Interface of the tensor
+compression engine*, Expand) specifies, but for its acceptance rule: a command
+no longer waits until the reads of the one before have all been issued.
+
+Command table
+~~~~~~~~~~~~~
+
+``tce_exp_ctrl`` keeps the commands in a circular table in command order. An
+entry is written at acceptance and freed when the stream side has finished
+its command and the expander has taken its completion entry. Each group of
+fields sits behind a clock gate of its own, written by one event, so the
+storage flops carry no load multiplexer.
+
+============================== ==== =============================================
+Field                          Bits Written
+============================== ==== =============================================
+id, type, zmask, count         26   at acceptance
+index line of the first entry  27   at acceptance
+stream address bits 31:8       24   at acceptance
+cached first entry, bits 8:0   9    four cycles after acceptance
+first entry                    32   when the first index beat is taken
+last placed beat               26   by every good index beat, the final beat
+                                    once the end or an error is known
+next stream beat               26   by the read after a hit, at the stream's
+                                    start and by every stream read
+flags                          15   entry state, issue state and index feedback
+============================== ==== =============================================
+
+An entry is therefore 185 flops. The cached entry's upper bits are not kept:
+the read after a hit sets the next stream beat to the chunk after the cached
+one, and no other stream read moves it before the first entry is known, so
+the check against the first entry rebuilds them from it.
+
+Only the newest command can still have index reads to issue, so the 1.0
+index read state (index beat, position, remaining entries, first two reads,
+length FIFO reservation) is kept once, for the newest command. The same holds
+for the read after a hit.
+
+Acceptance
+~~~~~~~~~~
+
+``xcmd_accept_ok`` is raised, a cycle ahead as in 1.0, when:
+
+* the table has a free entry,
+* the newest command has issued its last index read, or stopped, and its read
+  after a hit has left or been dropped,
+* at least three tags are free beyond the reserved ones,
+* the 1.0 start-room check on the length FIFO holds,
+* no read ID mode change is pending and the flagged-length generator is idle.
+
+Index reads therefore leave in command order, and index data reaches the
+length FIFO in command order. A command waits only for its predecessor's
+first reads, so short commands are taken every six to eight cycles.
+
+Request choice and tag budget
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Reads are chosen in this order:
+
+1. the newest command's first two index reads,
+2. its read after a hit, four cycles after acceptance as in 1.0,
+3. its further index reads while the length FIFO has room,
+4. a stream read of the oldest command that has a chunk placed by its own
+   index entries.
+
+The oldest command with a chunk ready is picked a cycle ahead and checked
+again when its read is issued. Each command's stream reads follow its own
+entries by the 1.0 rules, and the 1.0 lead limit applies to the oldest (head)
+command while the index side works on it.
+
+Tags are reserved for the newest command's first reads: two index reads and
+the read after a hit. While a command is offered at the port its three tags
+are kept back too, so that its first reads never wait behind reads of older
+commands and the hit bound of 8 cycles holds. Stream reads leave
+``INDEX_TAGS`` (6) to the index as in 1.0. Stream reads of commands other than
+the head also leave ``HEAD_TAGS`` (4) to the head, because their data is
+parked until the head has finished, and without that margin the head could be
+left without a tag.
+
+Release order and parked beats
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tce_rob`` takes tags from a free set. The next tag is the one after the last
+tag taken while it is free, else the lowest free one, so tags still go round in
+order while they come back in order. A tag returns when its last beat is
+released. Beats are released in two orders:
+
+* index reads in issue order, a FIFO of index tags, which is command order,
+* stream reads of the head command in issue order, from a list of stream tags
+  kept for every table entry.
+
+The tag of an arriving beat is ``axi_rid`` with one ID per tag. With one ID it
+is the oldest tag with beats still to come, from a FIFO of all tags in issue
+order. A beat that is next in turn goes straight to its side when that side
+takes it. Any other beat is parked in ``u_rob0`` and ``u_rob1`` at
+``{tag, beat}`` and read out when its turn comes. A read of the macros is made
+only when its side will take the beat in the next cycle. With one ID a stream
+beat in turn waits at the port instead of being parked, which keeps a long
+expand off the macros, and index beats leave through a release register of
+their own, which rides out the index side's waits for installs. The index
+order never waits for the stream order or the reverse. A miss followed by a
+hit with one ID therefore parks the hit's beats while the miss is served.
+
+A change of the read ID mode takes effect when no read has beats still to
+arrive, and new reads and acceptance are held until then. Parked beats keep
+their tags across the change, because they are released by order, not by ID.
+
+Index side and stream side
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tce_rd_sort`` is split in two. The index side takes the index beats of the
+commands in order. It computes the lengths, pushes them to the length FIFO,
+runs the flagged-length generator after an error, queues lines for install,
+and writes the first entry, the last placed beat, the end and the errors into
+the command's entry. Toggles of consecutive well-formed commands tell it
+where a command's beats begin.
+
+The stream side works on the head command. It delivers or drops that
+command's beats by the entry as 1.0 did, a beat of the read after a hit only
+once the command's first index beat has been taken, and marks the last beat.
+When the end lies before the next beat to deliver, or the stream is empty, it
+pushes the zero beat with the last flag itself, since the index side may
+already be ahead. An error response on a stream beat stops that command alone.
+The index side learns of it a cycle later and flags the lengths still owed.
+
+Completion entries come from the table in command order. A well-formed
+command's entry is complete when its first index beat has given the start
+nibble, a malformed one's when the command is found malformed, and neither
+leaves before the entries of older commands.
+
+Install queue
+~~~~~~~~~~~~~
+
+Index lines wait for install in a queue of two places, and the index side
+holds while both are taken, so a line is lost only to a cache clear. Lookups
+still come first, a clear still drops the installs in flight, and lines of
+reads issued before a clear are still never installed. In a trial with a
+single place the index side held so often that the workload run gave 28.2
+bytes a cycle for fetch, 0.88 of its bound.
+
+Table depth
+~~~~~~~~~~~
+
+At 200 ns a read takes about 218 cycles from issue to data. A 16-block command
+of the access run touches about 2.2 stream chunks and 1.25 index chunks, 3.5
+reads in all, so 32 tags bound the rate near 32 / 218 x 16 / 3.5 = 0.67 blocks a
+cycle. A command that misses lives about two round trips, one for its index and
+one for its stream, so a table of D entries gives about D x 16 / 440 blocks a
+cycle: 0.29 at 8, 0.44 at 12 and 0.58 at 16. The default of 12 is the
+smallest depth that reaches the goal of 0.4 with some margin.
+
+We ran the access run and the workload run in the simulator, with the
+testbench changes of release 1.1 applied, at each depth:
+
+===== ============================= ============================= ========================
+Depth short_expand_blocks_per_cycle expand_blocks_per_cycle       fetch_bytes_per_cycle
+===== ============================= ============================= ========================
+8     0.3192                        0.9755                        30.62
+12    0.4542 (drop 0.4409)          0.9755 (drop 0.9725)          30.62 (drop 30.62)
+16    0.5659                        0.9755                        30.62
+===== ============================= ============================= ========================
+
+The long figures do not depend on the depth, because a long command fills the
+table alone. Release 1.0 gives 0.0716, 0.9610 and 30.67. The hit to the first
+stream address took at most 7 cycles (``hit_address_cycles``, workload run) at
+every depth. The sign-off bench check, run with its design and bench groups
+only, passed all 12 runs of the base at depth 12 and measured 0.4667 blocks a
+cycle for the short expands.
+
+Synthesis at depth 12 only gave 83,883 cells and 20,758 registers for the base
+and 90,544 cells and 21,559 registers for the drop, against 74,394 and 17,615,
+and 80,708 and 18,382, in 1.0. The layout estimate of synthesis meets the clock
+in both. The table is 2,220 of the added registers. Depths 8 and 16 were
+simulated, not synthesized.
+
 Memories
 --------
 
