@@ -246,10 +246,14 @@ Reads are chosen in this order:
 4. a stream read of the oldest command that has a chunk placed by its own
    index entries.
 
-The oldest command with a chunk ready is picked a cycle ahead and checked
-again when its read is issued. Each command's stream reads follow its own
-entries by the 1.0 rules, and the 1.0 lead limit applies to the oldest (head)
-command while the index side works on it.
+Index data arrives in command order, so every started command older than the
+one the index side works on has its end known. The oldest started command that
+is not done is therefore the oldest with a chunk ready, and no per-entry
+comparison is needed. It is picked a cycle ahead, together with the check of
+its next chunk against what its entries place. After a read for it, or index
+feedback to it, the pick waits a cycle for a fresh check. Each command's
+stream reads follow its own entries by the 1.0 rules, and the 1.0 lead limit
+applies to the oldest (head) command while the index side works on it.
 
 Tags are reserved for the newest command's first reads: two index reads and
 the read after a hit. While a command is offered at the port its three tags
@@ -338,20 +342,20 @@ testbench changes of release 1.1 applied, at each depth:
 ===== ============================= ============================= ========================
 Depth short_expand_blocks_per_cycle expand_blocks_per_cycle       fetch_bytes_per_cycle
 ===== ============================= ============================= ========================
-8     0.3192                        0.9755                        30.62
-12    0.4542 (drop 0.4409)          0.9755 (drop 0.9725)          30.62 (drop 30.62)
-16    0.5659                        0.9755                        30.62
+8     0.3192                        0.9731                        30.66
+12    0.4542 (drop 0.4440)          0.9731 (drop 0.9755)          30.66 (drop 30.66)
+16    0.5659                        0.9731                        30.66
 ===== ============================= ============================= ========================
 
 The long figures do not depend on the depth, because a long command fills the
 table alone. Release 1.0 gives 0.0716, 0.9610 and 30.67. The hit to the first
 stream address took at most 7 cycles (``hit_address_cycles``, workload run) at
 every depth. The sign-off bench check, run with its design and bench groups
-only, passed all 12 runs of the base at depth 12 and measured 0.4667 blocks a
+only, passed all 12 runs of the base at depth 12 and measured 0.4616 blocks a
 cycle for the short expands.
 
-Synthesis at depth 12 only gave 83,883 cells and 20,758 registers for the base
-and 90,544 cells and 21,559 registers for the drop, against 74,394 and 17,615,
+Synthesis at depth 12 only gave 82,768 cells and 20,760 registers for the base
+and 89,210 cells and 21,561 registers for the drop, against 74,394 and 17,615,
 and 80,708 and 18,382, in 1.0. The layout estimate of synthesis meets the clock
 in both. The table is 2,220 of the added registers. Depths 8 and 16 were
 simulated, not synthesized.
