@@ -1,3 +1,68 @@
+--- a/tb/tce_tb.sv
++++ b/tb/tce_tb.sv
+@@ -158,6 +158,7 @@ module tce_tb;
+   `include "tce_tb_regs.svh"
+   `include "tce_tb_rules.svh"
+   `include "tce_tb_tests.svh"
++  `include "tce_tb_overlap.svh"
+ 
+   // CORE CLOCK DOMAIN
+ 
+@@ -168,6 +169,7 @@ module tce_tb;
+       core_edges++;
+     end
+     check_core_reset_outputs();
++    note_overlap_cycle();
+ 
+     if (!rst_n) begin
+       dma_reset();
+@@ -200,17 +202,41 @@ module tce_tb;
+     void'($urandom(seed));
+ 
+     power_up();
++
++    // Sign-off takes twelve runs at most, so each overlap case follows the 1.0 test of a run on its subject.
+     case (test_name)
+       "workload": test_workload();
+       "random":   test_random();
+       "funnel":   test_funnel();
+       "cases":    test_cases();
+       "zmask":    test_zmask();
+-      "access":   test_access();
+-      "latency":  test_latency();
+-      "errors":   test_errors();
+-      "resets":   test_resets();
+-      "queue":    test_queue();
++      "access": begin
++        test_access();
++        test_overlap_installs();
++      end
++      "latency": begin
++        test_latency();
++        test_overlap_hits();
++        test_overlap_long();
++      end
++      "errors": begin
++        test_errors();
++        test_overlap_errors();
++      end
++      "resets": begin
++        test_resets();
++        test_overlap_resets();
++      end
++      "queue": begin
++        test_queue();
++        test_overlap_malformed();
++      end
++      "overlap_hits":      test_overlap_hits();
++      "overlap_long":      test_overlap_long();
++      "overlap_malformed": test_overlap_malformed();
++      "overlap_installs":  test_overlap_installs();
++      "overlap_errors":    test_overlap_errors();
++      "overlap_resets":    test_overlap_resets();
+       "order":    test_order();
+       default:    report_failure($sformatf("unknown test %s", test_name));
+     endcase
 --- a/tb/tce_tb_dma.svh
 +++ b/tb/tce_tb_dma.svh
 @@ -317,10 +317,8 @@
@@ -407,6 +472,362 @@
    endtask
  
    task automatic read_request_taken();
+new file mode 100644
+--- /dev/null
++++ b/tb/tce_tb_overlap.svh
+@@ -0,0 +1,352 @@
++  // OVERLAPPED EXPANDS
++
++  int most_in_flight = 0;      // expands accepted and not completed, most since the test cleared it
++  int xcmd_ready_first = -1;   // first cycle with dma_xcmd_ready high since the last core reset
++
++  // once a cycle, from the core clock domain
++  function automatic void note_overlap_cycle();
++    if (expand_active.size() > most_in_flight) begin
++      most_in_flight = expand_active.size();
++    end
++    if (!rst_n) begin
++      xcmd_ready_first = -1;
++    end else if (xcmd_ready_first < 0 && dma_xcmd_ready === 1'b1) begin
++      xcmd_ready_first = cycle;
++    end
++  endfunction
++
++  task automatic overlap_setup(int low, int high, logic per_tag);
++    read_errors.delete();
++    write_errors.delete();
++    set_backpressure(0);
++    latency_low = low;
++    latency_high = high;
++    reorder = per_tag;
++    reg_write(REG_CTRL, {30'd0, 1'b1, per_tag});
++    wait_cycles(16);
++    reg_expect(REG_STATUS, 32'h4, {29'd0, per_tag, 2'b00});
++  endtask
++
++  task automatic overlap_restore();
++    read_errors.delete();
++    set_backpressure(0);
++    latency_low = 213;
++    latency_high = 213;
++    reorder = 1'b0;
++    reg_write(REG_CTRL, 32'h0000_0000);
++    wait_cycles(16);
++  endtask
++
++  // one expand at a time, so that each line is read and installed before the next
++  task automatic warm_lines(logic [31:0] stream_addr, logic [31:0] index_addr, int firsts [$]);
++    foreach (firsts[n]) begin
++      void'(expand(stream_addr, index_addr, firsts[n], 1, 1'b0));
++      wait_idle();
++    end
++  endtask
++
++  task automatic expect_hit(ExpandCmd command, logic hit, string why);
++    if (command.hit !== hit) begin
++      report_failure($sformatf("expand %0d of blocks %0d to %0d %s, but it %s", command.id, command.first,
++                               command.first + command.count - 1, why, command.hit ? "hit" : "missed"));
++    end
++  endtask
++
++  // MISS FOLLOWED BY HITS
++
++  // With one read ID the hits' beats come back before the miss's stream beats, and must wait for it.
++  task automatic test_overlap_hits();
++    logic [255:0] blocks [$];
++    ExpandCmd     miss;
++    ExpandCmd     hits [$];
++    int           warm [$] = '{64, 72, 80, 88, 96, 104, 112, 120, 272};
++
++    cycle_limit = cycle + 30000;
++    make_blocks(blocks, 512, 2, 1'b0);
++    void'(preload(32'he000_0000, 32'he800_0000, blocks, 1'b0));
++
++    for (int pass = 0; pass < 2; pass++) begin
++      overlap_setup(pass ? 50 : 213, pass ? 400 : 213, pass[0]);
++      warm_lines(32'he000_0000, 32'he800_0000, warm);
++      most_in_flight = 0;
++
++      // the last hit starts where the miss ends, so they share a stream beat
++      miss = expand(32'he000_0000, 32'he800_0000, 256, 16, 1'b0);
++      hits.delete();
++      hits.push_back(expand(32'he000_0000, 32'he800_0000, 64, 16, 1'b0));
++      hits.push_back(expand(32'he000_0000, 32'he800_0000, 100, 5, 1'b0));
++      hits.push_back(expand(32'he000_0000, 32'he800_0000, 71, 1, 1'b0));
++      hits.push_back(expand(32'he000_0000, 32'he800_0000, 120, 8, 1'b0));
++      hits.push_back(expand(32'he000_0000, 32'he800_0000, 272, 3, 1'b0));
++      wait_idle();
++
++      expect_hit(miss, 1'b0, "starts in a line not read since the clear");
++      foreach (hits[n]) begin
++        expect_hit(hits[n], 1'b1, "starts in a line read since the clear");
++      end
++      $display("NOTE miss and five hits with %s: at most %0d expands in flight", pass ? "per-tag IDs" : "one ID",
++               most_in_flight);
++    end
++    overlap_restore();
++    check_counters();
++    check_cache_counters();
++  endtask
++
++  // HITS BEHIND A LONG EXPAND
++
++  // A long expand of the workload's kind issues its index reads as its length FIFO drains. Hits queued behind it
++  // start in lines of another stream, and its 129 lines leave at most three in each set, so they stay cached.
++  task automatic test_overlap_long();
++    logic [255:0] blocks [$];
++    ExpandCmd     long_expand;
++    ExpandCmd     hits [$];
++    int           warm [$] = '{0, 16, 40};
++
++    cycle_limit = cycle + 20000;
++    make_blocks(blocks, 1024, 0, 1'b0);
++    void'(preload(32'he100_0000, 32'he900_0000, blocks, 1'b0));
++    make_blocks(blocks, 64, 2, 1'b0);
++    void'(preload(32'he200_0000, 32'hea00_0000, blocks, 1'b0));
++
++    for (int pass = 0; pass < 2; pass++) begin
++      overlap_setup(pass ? 100 : 213, pass ? 300 : 213, pass[0]);
++      warm_lines(32'he200_0000, 32'hea00_0000, warm);
++      most_in_flight = 0;
++      long_expand = expand(32'he100_0000, 32'he900_0000, 0, 1024, 1'b0);
++      hits.delete();
++      hits.push_back(expand(32'he200_0000, 32'hea00_0000, 0, 1, 1'b0));
++      hits.push_back(expand(32'he200_0000, 32'hea00_0000, 16, 4, 1'b0));
++      hits.push_back(expand(32'he200_0000, 32'hea00_0000, 40, 2, 1'b0));
++      wait_idle();
++
++      foreach (hits[n]) begin
++        expect_hit(hits[n], 1'b1, "starts in a line read since the clear");
++      end
++      $display("NOTE long expand with %s: hits taken %0d cycles after it, at most %0d expands in flight",
++               pass ? "per-tag IDs" : "one ID", hits[0].accept_cycle - long_expand.accept_cycle, most_in_flight);
++    end
++    overlap_restore();
++    check_counters();
++    check_cache_counters();
++  endtask
++
++  // MALFORMED EXPANDS BETWEEN GOOD ONES
++
++  task automatic test_overlap_malformed();
++    logic [255:0] blocks [$];
++    int           warm [$] = '{64, 96};
++
++    cycle_limit = cycle + 20000;
++    make_blocks(blocks, 128, 2, 1'b0);
++    void'(preload(32'he300_0000, 32'heb00_0000, blocks, 1'b0));
++
++    for (int pass = 0; pass < 2; pass++) begin
++      overlap_setup(pass ? 50 : 213, pass ? 400 : 213, pass[0]);
++      warm_lines(32'he300_0000, 32'heb00_0000, warm);
++      most_in_flight = 0;
++      void'(expand(32'he300_0000, 32'heb00_0000, 0, 20, 1'b0));
++      void'(expand(32'he300_0000, 32'heb00_0000, 0, 0, 1'b0));
++      void'(expand(32'he300_0000, 32'heb00_0000, 64, 8, 1'b0));
++      void'(expand(32'he300_0040, 32'heb00_0000, 0, 4, 1'b0));
++      void'(expand(32'he300_0000, 32'heb00_0000, 30, 10, 1'b0));
++      void'(expand(32'he300_0000, 32'heb00_0010, 0, 4, 1'b0));
++      void'(expand(32'he300_0000, 32'heb00_0000, 96, 5, 1'b0));
++      void'(expand(32'he300_0000, 32'hffff_ffe0, 6, 2, 1'b0));
++      void'(expand(32'he300_0000, 32'heb00_0000, 0, 0, 1'b0));
++      void'(expand(32'he300_0000, 32'heb00_0000, 110, 10, 1'b0));
++      wait_idle();
++      $display("NOTE five malformed expands between misses and hits with %s: at most %0d expands in flight",
++               pass ? "per-tag IDs" : "one ID", most_in_flight);
++    end
++    overlap_restore();
++    check_cache_counters();
++  endtask
++
++  // INSTALLS BEHIND OVERLAPPED LOOKUPS
++
++  // Two lines in every set, each read by a one-block expand, all queued at once. Every line must then hit.
++  task automatic test_overlap_installs();
++    logic [255:0] blocks [$];
++    ExpandCmd     commands [$];
++    logic [31:0]  hits_before;
++    logic [31:0]  miss_before;
++    logic [31:0]  hits_after;
++    logic [31:0]  miss_after;
++    int           installed;
++
++    cycle_limit = cycle + 40000;
++    make_blocks(blocks, 1024, 2, 1'b0);
++    void'(preload(32'he400_0000, 32'hec00_0000, blocks, 1'b0));
++    overlap_setup(60, 60, 1'b0);
++    reg_read(REG_CACHE_HITS, hits_before);
++    reg_read(REG_CACHE_MISS, miss_before);
++
++    for (int pass = 0; pass < 2; pass++) begin
++      most_in_flight = 0;
++      commands.delete();
++      for (int line = 0; line < 128; line++) begin
++        commands.push_back(expand(32'he400_0000, 32'hec00_0000, 8 * line + 1 + (line % 6), 1, 1'b0));
++      end
++      wait_idle();
++      installed = 0;
++      foreach (commands[n]) begin
++        if (pass == 0) begin
++          expect_hit(commands[n], 1'b0, "starts in a line not read since the clear");
++        end else begin
++          expect_hit(commands[n], 1'b1, "starts in one of two lines of its set read since the clear");
++          installed += commands[n].hit;
++        end
++      end
++      $display("NOTE %0d one-block expands on two lines a set: at most %0d in flight", commands.size(),
++               most_in_flight);
++    end
++    $display("NOTE %0d of 128 lines installed behind overlapped lookups", installed);
++
++    reg_read(REG_CACHE_HITS, hits_after);
++    reg_read(REG_CACHE_MISS, miss_after);
++    if (hits_after - hits_before !== 32'd128 || miss_after - miss_before !== 32'd128) begin
++      report_failure($sformatf("CACHE_HITS rose by %0d and CACHE_MISS by %0d over 128 cold and 128 cached lookups",
++                               hits_after - hits_before, miss_after - miss_before));
++    end
++    overlap_restore();
++  endtask
++
++  // ERRORS IN ONE COMMAND OF SEVERAL
++
++  // The faulty beats and entries lie in the blocks of one command each, so every other status must stay 0.
++  task automatic test_overlap_errors();
++    logic [255:0] blocks [$];
++    StreamImage   image;
++    error_range_t range;
++    ExpandCmd     commands [$];
++    logic [31:0]  address;
++    int           warm [$] = '{400, 480};
++
++    cycle_limit = cycle + 20000;
++    make_blocks(blocks, 600, 2, 1'b0);
++    image = preload(32'he500_0000, 32'hed00_0000, blocks, 1'b0);
++    poke_word(32'hed00_0000 + 32'd4 * 32'd215, image.entry[214] + 32'd5);
++
++    for (int pass = 0; pass < 2; pass++) begin
++      overlap_setup(pass ? 50 : 213, pass ? 400 : 213, pass[0]);
++      warm_lines(32'he500_0000, 32'hed00_0000, warm);
++
++      address = 32'he500_0000 + (image.entry[120] >> 1);
++      range.low = address & ~32'h1f;
++      range.high = range.low + 32'h1f;
++      range.response = 2'b10;
++      read_errors.push_back(range);
++      range.low = 32'hed00_0000 + 32'd4 * 32'd304;
++      range.high = range.low + 32'h1f;
++      range.response = 2'b11;
++      read_errors.push_back(range);
++
++      most_in_flight = 0;
++      commands.delete();
++      commands.push_back(expand(32'he500_0000, 32'hed00_0000, 0, 30, 1'b0));
++      commands.push_back(expand(32'he500_0000, 32'hed00_0000, 100, 40, 1'b0));
++      commands.push_back(expand(32'he500_0000, 32'hed00_0000, 400, 8, 1'b0));
++      commands.push_back(expand(32'he500_0000, 32'hed00_0000, 200, 30, 1'b0));
++      commands.push_back(expand(32'he500_0000, 32'hed00_0000, 300, 20, 1'b0));
++      commands.push_back(expand(32'he500_0000, 32'hed00_0000, 480, 6, 1'b0));
++      commands.push_back(expand(32'he500_0000, 32'hed00_0000, 500, 30, 1'b0));
++      wait_idle();
++
++      foreach (commands[n]) begin
++        if ((n == 1 || n == 3 || n == 4) == (commands[n].bus_fault || commands[n].format_from < commands[n].count)) begin
++          continue;
++        end
++        report_failure($sformatf("expand %0d of blocks %0d to %0d: the faults were meant for expands 1, 3 and 4 of the group",
++                                 commands[n].id, commands[n].first, commands[n].first + commands[n].count - 1));
++      end
++      $display("NOTE read errors and a failed check in three of seven expands with %s: at most %0d in flight",
++               pass ? "per-tag IDs" : "one ID", most_in_flight);
++    end
++    overlap_restore();
++    check_counters();
++    check_cache_counters();
++  endtask
++
++  // RESETS WITH A FULL TABLE
++
++  // Waits until the engine stops taking the queued expands, because its table or its tags are full.
++  task automatic wait_table_full();
++    int taken;
++    int still;
++    int give_up;
++    taken = lookups + malformed_expands;
++    still = 0;
++    give_up = cycle + 4000;
++    while (still < 40 && cycle < give_up && (xcmd_queue.size() > 0 || xcmd_shown != null)) begin
++      @(posedge clk);
++      if (lookups + malformed_expands != taken) begin
++        taken = lookups + malformed_expands;
++        still = 0;
++      end else begin
++        still++;
++      end
++    end
++  endtask
++
++  task automatic queue_mixed(logic [31:0] stream_addr, logic [31:0] index_addr, int count);
++    for (int n = 0; n < count; n++) begin
++      void'(expand(stream_addr, index_addr, (n % 3 == 0) ? 100 + 24 * (n % 4) : 300 + 16 * n, 16, 1'b0));
++    end
++  endtask
++
++  task automatic test_overlap_resets();
++    logic [255:0] blocks [$];
++    ExpandCmd     command;
++    int           warm [$] = '{100, 124, 148, 172};
++    int           released;
++
++    cycle_limit = cycle + 30000;
++    make_blocks(blocks, 800, 2, 1'b0);
++    void'(preload(32'he600_0000, 32'hee00_0000, blocks, 1'b0));
++
++    // core reset
++    overlap_setup(213, 213, 1'b0);
++    warm_lines(32'he600_0000, 32'hee00_0000, warm);
++    queue_mixed(32'he600_0000, 32'hee00_0000, 24);
++    wait_table_full();
++    $display("NOTE core reset with %0d expands in flight, %0d reads outstanding", expand_active.size(), reads.size());
++    core_reset_assert();
++    wait_cycles(3);
++    core_reset_release();
++    released = cycle;
++    command = expand(32'he600_0000, 32'hee00_0000, 100, 16, 1'b0);
++    wait_idle();
++    if (command.accept_cycle != xcmd_ready_first) begin
++      report_failure($sformatf("expand %0d presented from the core reset on was taken at cycle %0d, dma_xcmd_ready first high at %0d",
++                               command.id, command.accept_cycle, xcmd_ready_first));
++    end
++    $display("NOTE expand taken %0d cycles after rst_n rose", command.accept_cycle - released);
++    check_counters();
++    check_cache_counters();
++
++    // register reset in the per-tag mode
++    overlap_setup(50, 400, 1'b1);
++    warm_lines(32'he600_0000, 32'hee00_0000, warm);
++    queue_mixed(32'he600_0000, 32'hee00_0000, 24);
++    wait_table_full();
++    $display("NOTE register reset with %0d expands in flight, %0d reads outstanding", expand_active.size(),
++             reads.size());
++    register_reset_assert();
++    id_reset_cycle = cycle;
++    reads_after_reset = 0;
++    repeat (3) @(posedge reg_clk);
++    command = expand(32'he600_0000, 32'hee00_0000, 124, 16, 1'b0);
++    fork
++      register_reset_release();
++      reg_expect(REG_CTRL, 32'hffff_ffff, 32'h0);
++    join
++    wait_idle();
++    if (reads_after_reset == 0) begin
++      report_failure("no read after the register reset");
++    end
++    $display("NOTE %0d reads after the register reset, all with ID 0", reads_after_reset);
++    id_reset_cycle = -1;
++    overlap_restore();
++    check_counters();
++    check_cache_counters();
++  endtask
 --- a/tb/tce_tb_records.svh
 +++ b/tb/tce_tb_records.svh
 @@ -52,6 +52,8 @@
