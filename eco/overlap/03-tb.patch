@@ -69,7 +69,7 @@
      if (reads.size() > tce_pkg::READ_TAGS - 3) begin
        report_failure($sformatf("expand %0d accepted with %0d reads outstanding", command.id, reads.size()));
      end
-+    racing_ranges(command);
++    note_accepted(command);
      expand_recent.push_back(command);
 -    if (expand_recent.size() > 4) begin
 -      void'(expand_recent.pop_front());
@@ -77,16 +77,20 @@
      expand_active.push_back(command);
      if (command.count > 0) begin
        expand_delivering.push_back(command);
-@@ -370,6 +368,8 @@
+@@ -370,6 +368,12 @@
      end
      command = expand_active.pop_front();
      command.done_cycle = cycle;
 +    command.completed = 1'b1;
++    if (!command.malformed && !command.racing) begin
++      settle_reads(command);
++    end
 +    forget_completed();
++    note_hit_certainty(command);
      if (verbose) begin
        $display("cycle %0d: expand %0d completed, status %03b", cycle, dma_xrsp_id, dma_xrsp_status);
      end
-@@ -399,6 +399,7 @@
+@@ -399,6 +403,7 @@
      if (command.racing) begin
        return;
      end
@@ -94,9 +98,38 @@
  
      // With faults of both kinds either one may stop the engine first, so bit 2 is then free.
      status_bus = command.read_bus_error;
+@@ -542,6 +547,9 @@
+     lookups = 0;
+     malformed_expands = 0;
+     hits = 0;
++    read_choices.delete();
++    uncertain_hits = 0;
++    uncertain_misses = 0;
+     dma_ccmd_valid <= 1'b0;
+     dma_in_valid <= 1'b0;
+     dma_crsp_ready <= 1'b0;
 --- a/tb/tce_tb_noc.svh
 +++ b/tb/tce_tb_noc.svh
-@@ -252,83 +252,87 @@
+@@ -45,10 +45,18 @@
+   int          watch_rise = 0;
+ 
+   int          line_arrival [logic [31:0]];  // last clean return of each line
++  int          line_first [logic [31:0]];    // first clean return of each line since the last cache clear
+   int          clear_low = 0;                // last cache clear, earliest
+   int          clear_high = 0;               // last cache clear, latest
+   int          hits = 0;
++  int          uncertain_hits = 0;           // hits counted that could have been misses
++  int          uncertain_misses = 0;         // misses counted that could have been hits
++  logic        mode_seen = 1'b0;             // read ID mode last seen by note_mode_hold
++  logic        mode_pending = 1'b0;          // a mode change waits for the outstanding reads
++  int          mode_held = 0;                // cycles with a mode change pending
+   int          hit_cycles_most = 0;
++  ReadChoice   read_choices [$];             // reads that another command could have made, oldest first
++  ReadChoice   last_choice;                  // the one of the read just attributed, or null
+   int          read_bytes = 0;
+   int          read_first_cycle = 0;
+   int          read_last_cycle = 0;
+@@ -252,83 +260,94 @@
  
    // READ CHANNELS
  
@@ -112,9 +145,10 @@
 +    return !index_read(command, address) && !command.stream_read_seen && !command.index_data_seen;
 +  endfunction
 +
-+  // Cycles in which the NoC held back an earlier read address do not count.
++  // Cycles in which the NoC held back an earlier read address do not count, nor cycles in which a change of the
++  // read ID mode held back new reads.
 +  function automatic int hit_delay(ExpandCmd command);
-+    return cycle - command.accept_cycle - (ar_stalls - command.accept_ar_stalls);
++    return cycle - command.accept_cycle - (ar_stalls - command.accept_ar_stalls) - (mode_held - command.accept_held);
 +  endfunction
 +
 +  function automatic string hit_fault(ExpandCmd owner, logic [31:0] address, int beats);
@@ -161,6 +195,12 @@
 +      return $sformatf("expand %0d hit index line 0x%08h, which no read has brought since the cache was cleared",
 +                       owner.id, line);
 +    end
++
++    // The lookup reads the tags after the command register, and an install takes longer than that.
++    if (owner.accept_cycle > clear_high + 8 && line_first[line] > owner.accept_cycle + 2) begin
++      return $sformatf("expand %0d taken at cycle %0d hit index line 0x%08h, which first came back at cycle %0d",
++                       owner.id, owner.accept_cycle, line, line_first[line]);
++    end
  
 -      covered = 1'b0;
 -      cached = owner.index_addr + 32'(4 * owner.first);
@@ -185,11 +225,11 @@
 -            covered = 1'b1;
 -          end
 -        end
-       end
+-      end
 -      if (!covered) begin
 -        report_failure($sformatf("expand %0d: first read after a hit, 0x%08h, does not hold block %0d",
 -                                 owner.id, address, owner.first));
--      end
+       end
 -      owner.stream_read_seen = 1'b1;
 -      return;
      end
@@ -202,13 +242,13 @@
      end
 +    return "";
 +  endfunction
-+
+ 
+-    // other stream reads
 +  function automatic string stream_fault(ExpandCmd owner, logic [31:0] address, int beats);
 +    longint nibble;
 +    longint first_nibble;
 +    longint last_nibble;
- 
--    // other stream reads
++
 +    if (owner.racing) begin
 +      return "";
 +    end
@@ -238,7 +278,7 @@
  
    // Marks a read's beats in the command's index or stream range. Returns 0 when a beat lies outside both.
    function automatic logic mark_read(ExpandCmd command, logic [31:0] address, int beats, logic mark,
-@@ -357,21 +361,180 @@
+@@ -357,21 +376,324 @@
      return 1'b1;
    endfunction
  
@@ -272,15 +312,18 @@
 +    return stream_fault(command, address, beats);
 +  endfunction
 +
-+  // Reads of several commands are out at once, and contiguous commands share index lines and stream beats at
-+  // their seams. A read goes to the oldest command for which it is a legal header-hit read, else to the oldest for
-+  // which it is legal and new, else legal. One that is legal for none is charged to the oldest whose ranges hold it.
++  // Reads of several commands are out at once, and contiguous or overlapping commands share index lines and
++  // stream beats. A read that only one command can have made is that command's. Otherwise it goes to the oldest
++  // command for which it is legal and new, else legal, and one legal for none is charged to the oldest whose
++  // ranges hold it. A read that is both an older command's stream read and a younger command's header-hit read
++  // can be either, so the younger command's hit or miss is marked uncertain for CACHE_HITS.
 +  function automatic ExpandCmd read_owner(logic [31:0] address, int beats);
 +    ExpandCmd candidates [$];
 +    logic legal [$];
 +    logic fits [$];
 +    logic fresh [$];
 +    logic new_beats;
++    int makers;
 +
      foreach (expand_recent[n]) begin
 -      if (expand_recent[n].accept_cycle < cycle) begin
@@ -296,19 +339,41 @@
 +        candidates.push_back(expand_recent[n]);
 +      end
 +    end
++
++    // Commands in flight that could have made this read. A command that already read its beats would only read
++    // them again after a stale cache line, so it does not count.
++    makers = 0;
 +    foreach (candidates[n]) begin
 +      legal.push_back(read_fault(candidates[n], address, beats) == "");
 +      fits.push_back(mark_read(candidates[n], address, beats, 1'b0, new_beats));
 +      fresh.push_back(new_beats);
++      makers += legal[n] && fresh[n] && !candidates[n].completed;
 +    end
 +
++    last_choice = null;
 +    foreach (candidates[n]) begin
-+      if (legal[n] && hit_read(candidates[n], address)) begin
++      if (legal[n] && fresh[n] && !candidates[n].completed && makers == 1) begin
 +        return candidates[n];
++      end
++      if (legal[n] && hit_read(candidates[n], address) && makers > 1) begin
++        candidates[n].hit_uncertain = 1'b1;
 +      end
 +    end
 +    foreach (candidates[n]) begin
 +      if (legal[n] && fresh[n]) begin
++        if (makers > 1) begin
++          last_choice = new();
++          last_choice.owner = candidates[n];
++          last_choice.address = address;
++          last_choice.beats = beats;
++          foreach (candidates[m]) begin
++            if (m != n && legal[m] && fresh[m] && !candidates[m].completed) begin
++              last_choice.others.push_back(candidates[m]);
++              last_choice.other_hit.push_back(hit_read(candidates[m], address));
++              last_choice.other_delay.push_back(hit_delay(candidates[m]));
++            end
++          end
++        end
 +        return candidates[n];
 +      end
 +    end
@@ -347,10 +412,9 @@
 +        if (unread > 0) begin
 +          report_failure($sformatf("expand %0d: first read 0x%08h raised while the older expand %0d had %0d index beats unread",
 +                                   owner.id, address, expand_recent[n].id, unread));
-         end
-       end
-     end
--    return newest;
++        end
++      end
++    end
 +  endtask
 +
 +  task automatic claim_read(ExpandCmd owner, logic [31:0] address, int beats);
@@ -379,8 +443,124 @@
 +    end
 +    void'(mark_read(owner, address, beats, 1'b1, fresh));
 +    owner.read_any = 1'b1;
++    owner.read_address.push_back(address);
++    owner.read_beats.push_back(beats);
++    if (last_choice != null) begin
++      read_choices.push_back(last_choice);
++    end
 +    if (fault != "") begin
 +      report_failure(fault);
++    end
++  endtask
++
++  // The engine holds new reads from a change of the read ID mode until no read is outstanding. A hit taken
++  // just before may then show no early read at all, so its hit is uncertain.
++  function automatic void note_mode_hold();
++    if (id_mode !== mode_seen) begin
++      mode_seen = id_mode;
++      mode_pending = 1'b1;
++    end
++    if (!mode_pending) begin
++      return;
++    end
++    mode_held++;
++    foreach (expand_active[n]) begin
++      if (!expand_active[n].malformed && cycle <= expand_active[n].accept_cycle + 8) begin
++        expand_active[n].hit_uncertain = 1'b1;
++      end
++    end
++    if (reads.size() == 0 && !ar_seen) begin
++      mode_pending = 1'b0;
++    end
++  endfunction
++
++  function automatic void note_hit_certainty(ExpandCmd command);
++    if (command.hit_uncertain && command.hit) begin
++      uncertain_hits++;
++    end else if (command.hit_uncertain) begin
++      uncertain_misses++;
++    end
++  endfunction
++
++  // True when the command's reads other than the one at index skip cover every beat of its own that a read of
++  // address and beats holds.
++  function automatic logic covered_without(ExpandCmd command, logic [31:0] address, int beats, int skip);
++    longint beat;
++    logic held;
++    logic fresh;
++    for (int n = 0; n < beats; n++) begin
++      beat = (longint'(address) >> 5) + n;
++      if (mark_read(command, 32'(beat << 5), 1, 1'b0, fresh)) begin
++        held = 1'b0;
++        foreach (command.read_address[r]) begin
++          if (r != skip && beat >= (longint'(command.read_address[r]) >> 5)
++              && beat < (longint'(command.read_address[r]) >> 5) + command.read_beats[r]) begin
++            held = 1'b1;
++          end
++        end
++        if (!held) begin
++          return 1'b0;
+         end
+       end
+     end
+-    return newest;
++    return 1'b1;
++  endfunction
++
++  // beats of a read that lie in the command's ranges and that it has not read, marked when mark is set
++  function automatic int unread_beats(ExpandCmd command, logic [31:0] address, int beats, logic mark);
++    logic fresh;
++    int count;
++    count = 0;
++    for (int n = 0; n < beats; n++) begin
++      if (mark_read(command, address + 32'(32 * n), 1, 1'b0, fresh) && fresh) begin
++        count++;
++        if (mark) begin
++          void'(mark_read(command, address + 32'(32 * n), 1, 1'b1, fresh));
++        end
++      end
++    end
++    return count;
++  endfunction
++
++  // A command that completes with beats unread may have made a read that went to another command by age. That
++  // read is its own when the other command read the same beats again.
++  task automatic settle_reads(ExpandCmd command);
++    ReadChoice choice;
++    int place;
++    for (int c = 0; c < read_choices.size(); c++) begin
++      choice = read_choices[c];
++      foreach (choice.others[m]) begin
++        if (choice.others[m] == command && unread_beats(command, choice.address, choice.beats, 1'b0) > 0) begin
++          place = -1;
++          foreach (choice.owner.read_address[r]) begin
++            if (choice.owner.read_address[r] == choice.address && choice.owner.read_beats[r] == choice.beats) begin
++              place = r;
++            end
++          end
++          if (place >= 0 && covered_without(choice.owner, choice.address, choice.beats, place)) begin
++            choice.owner.read_address.delete(place);
++            choice.owner.read_beats.delete(place);
++            void'(unread_beats(command, choice.address, choice.beats, 1'b1));
++            command.read_address.push_back(choice.address);
++            command.read_beats.push_back(choice.beats);
++            if (choice.other_hit[m] && !command.hit) begin
++              command.hit = 1'b1;
++              hits++;
++              if (choice.other_delay[m] > hit_cycles_most) begin
++                hit_cycles_most = choice.other_delay[m];
++              end
++            end
++            if (verbose) begin
++              $display("cycle %0d: read 0x%08h len %0d given to expand %0d, as expand %0d read those beats again",
++                       cycle, choice.address, choice.beats - 1, command.id, choice.owner.id);
++            end
++            read_choices.delete(c);
++            c--;
++            break;
++          end
++        end
++      end
 +    end
 +  endtask
 +
@@ -405,13 +585,14 @@
 +  endtask
 +
 +  // Racing commands take their entries from a stream still being written, so only the address ranges that any
-+  // compress of that many blocks could use hold their reads.
-+  function automatic void racing_ranges(ExpandCmd command);
++  // compress of that many blocks could use hold their reads, up to the end of the last chunk for a hit's read.
++  function automatic void note_accepted(ExpandCmd command);
++    command.accept_held = mode_held;
 +    if (!command.racing || command.malformed) begin
 +      return;
 +    end
 +    command.stream_low = longint'(command.stream_addr);
-+    command.stream_high = (longint'(command.stream_addr) + 41 * (longint'(command.first) + command.count)) & ~64'h1f;
++    command.stream_high = (longint'(command.stream_addr) + 41 * (longint'(command.first) + command.count)) | 64'he0;
 +    command.stream_beat_read = new[int'((command.stream_high - command.stream_low) >> 5) + 1];
 +  endfunction
 +
@@ -426,10 +607,13 @@
 +      void'(expand_recent.pop_front());
 +      completed--;
 +    end
++    while (read_choices.size() > 0 && read_choices[0].owner.completed && read_choices[0].others[$].completed) begin
++      void'(read_choices.pop_front());
++    end
    endfunction
  
    // reads raised up to 16 cycles after the register reset count as raised before it
-@@ -410,7 +573,6 @@
+@@ -410,7 +732,6 @@
  
    task automatic read_request_seen();
      ExpandCmd owner;
@@ -437,7 +621,7 @@
      check_read_after_reset();
      if (axi_araddr == watch_address) begin
        watch_rise = cycle;
-@@ -435,28 +597,14 @@
+@@ -435,28 +756,14 @@
        report_failure($sformatf("arcache %0h arprot %0h, AXI_ATTR 0x%04h", axi_arcache, axi_arprot, attr_now));
      end
      if (owner == null) begin
@@ -472,10 +656,20 @@
    endtask
  
    task automatic read_request_taken();
+@@ -586,6 +893,9 @@
+     end
+     if (burst.index && axi_rresp == 2'b00) begin
+       line_arrival[address] = cycle;
++      if (!line_first.exists(address) || line_first[address] < clear_low) begin
++        line_first[address] = cycle;
++      end
+     end
+     if (verbose && burst.index) begin
+       $display("cycle %0d: index beat 0x%08h returned, response %0d", cycle, address, axi_rresp);
 new file mode 100644
 --- /dev/null
 +++ b/tb/tce_tb_overlap.svh
-@@ -0,0 +1,352 @@
+@@ -0,0 +1,379 @@
 +  // OVERLAPPED EXPANDS
 +
 +  int most_in_flight = 0;      // expands accepted and not completed, most since the test cleared it
@@ -483,6 +677,7 @@ new file mode 100644
 +
 +  // once a cycle, from the core clock domain
 +  function automatic void note_overlap_cycle();
++    note_mode_hold();
 +    if (expand_active.size() > most_in_flight) begin
 +      most_in_flight = expand_active.size();
 +    end
@@ -492,6 +687,32 @@ new file mode 100644
 +      xcmd_ready_first = cycle;
 +    end
 +  endfunction
++
++  // WAITS BETWEEN COMMANDS
++
++  task automatic wait_accepted(ExpandCmd command);
++    while (command.accept_cycle == 0 && !bench_idle()) begin
++      @(posedge clk);
++    end
++  endtask
++
++  // Until the command has raised every read it needs, which 1.0 required before taking the next command.
++  task automatic wait_reads_raised(ExpandCmd command);
++    int give_up;
++    int unread;
++    give_up = cycle + 2000;
++    wait_accepted(command);
++    do begin
++      @(posedge clk);
++      unread = 0;
++      foreach (command.index_beat_read[b]) begin
++        unread += !command.index_beat_read[b];
++      end
++      foreach (command.stream_beat_read[b]) begin
++        unread += !command.stream_beat_read[b];
++      end
++    end while (unread > 0 && !command.completed && command.fault_seen_cycle > cycle && cycle < give_up);
++  endtask
 +
 +  task automatic overlap_setup(int low, int high, logic per_tag);
 +    read_errors.delete();
@@ -830,19 +1051,104 @@ new file mode 100644
 +  endtask
 --- a/tb/tce_tb_records.svh
 +++ b/tb/tce_tb_records.svh
-@@ -52,6 +52,8 @@
+@@ -52,9 +52,15 @@
      longint       stream_high;
      bit           index_beat_read [];
      bit           stream_beat_read [];
 +    bit           read_any;        // some read was attributed to it
++    bit           hit_uncertain;   // a read could have been its hit read or another command's
++    logic [31:0]  read_address [$]; // reads attributed to it
++    int           read_beats [$];
 +    bit           completed;
  
      int           accept_cycle;
      int           accept_ar_stalls; // read-address stall cycles seen before acceptance
-@@ -108,5 +110,5 @@
++    int           accept_held;      // cycles of read ID mode changes seen before acceptance
+     int           delivered;
+     bit           read_bus_error;
+     bit           stream_read_seen;
+@@ -91,6 +97,16 @@
+     int         ready_cycle;
+   endclass
+ 
++  // a read that more than one command in flight could have made
++  class ReadChoice;
++    ExpandCmd    owner;
++    ExpandCmd    others [$];
++    bit          other_hit [$];   // as that command's header-hit read
++    int          other_delay [$];
++    logic [31:0] address;
++    int          beats;
++  endclass
++
+   class ReadBurst;
+     ExpandCmd    owner;
+     logic [4:0]  id;
+@@ -108,5 +124,5 @@
    CompressCmd compress_feeding [$];  // accepted and still owed raw blocks
    ExpandCmd   expand_active [$];     // accepted and not yet completed
    ExpandCmd   expand_delivering [$]; // accepted and still owing blocks
 -  ExpandCmd   expand_recent [$];     // the last few expands accepted, newest last
 +  ExpandCmd   expand_recent [$];     // in flight and the last few completed, in acceptance order
    int         last_progress = 0;     // cycle of the last transfer on any channel
+--- a/tb/tce_tb_regs.svh
++++ b/tb/tce_tb_regs.svh
+@@ -200,8 +200,12 @@
+     logic [31:0] miss_count;
+     reg_read(REG_CACHE_HITS, hit_count);
+     reg_read(REG_CACHE_MISS, miss_count);
+-    if (hit_count !== 32'(hits)) begin
+-      report_failure($sformatf("CACHE_HITS %0d, but %0d hits were seen at the pins", hit_count, hits));
++    if (hit_count + 32'(uncertain_hits) < 32'(hits) || hit_count > 32'(hits + uncertain_misses)) begin
++      report_failure($sformatf("CACHE_HITS %0d, but %0d hits were seen at the pins (%0d of them and %0d misses uncertain)",
++                               hit_count, hits, uncertain_hits, uncertain_misses));
++    end else if (uncertain_hits + uncertain_misses > 0) begin
++      $display("NOTE CACHE_HITS %0d against %0d hits seen at the pins, %0d of them and %0d misses uncertain", hit_count,
++               hits, uncertain_hits, uncertain_misses);
+     end
+     if (hit_count + miss_count !== 32'(lookups)) begin
+       report_failure($sformatf("CACHE_HITS %0d and CACHE_MISS %0d for %0d well-formed expands (%0d malformed)",
+--- a/tb/tce_tb_tests.svh
++++ b/tb/tce_tb_tests.svh
+@@ -101,6 +101,7 @@
+     CompressCmd long_compress;
+     ExpandCmd long_expand;
+     ExpandCmd wide_expand;
++    ExpandCmd short_expand;
+     StreamImage image;
+     real expand_bytes;
+ 
+@@ -129,9 +130,11 @@
+     wide_expand = expand(32'h2000_0000, 32'h2800_0000, 0, 4096, 1'b0);
+     wait_idle();
+ 
+-    // short expands on cached lines
++    // Short expands on cached lines. Each starts where the one before ends, so it waits until that one has raised
++    // its reads and installed its lines.
+     for (int n = 0; n < 8; n++) begin
+-      void'(expand(32'h1000_0000, 32'h1800_0000, 1000 + 40 * n, 40, 1'b0));
++      short_expand = expand(32'h1000_0000, 32'h1800_0000, 1000 + 40 * n, 40, 1'b0);
++      wait_reads_raised(short_expand);
+     end
+     for (int n = 0; n < 8; n++) begin
+       void'(expand(32'h2000_0000, 32'h2800_0000, $urandom_range(1000), $urandom_range(16, 1), 1'b0));
+@@ -975,6 +978,7 @@
+   // beats must still leave with the error flag, which they would not if the late error were noted under their tag.
+   task automatic late_error_case(StreamImage image, int tag, int k);
+     error_range_t range;
++    ExpandCmd     first_command;
+     int           count;
+     int           index_reads;
+     int           distance;
+@@ -1004,7 +1008,10 @@
+     read_errors.push_back(range);
+     slow_latency = 60 + 8 * k;
+     watch_rise = -1;
+-    void'(expand(32'h8500_0000, 32'h8e00_0000, 0, count, 1'b0));
++    // Command N + 1 is offered once N has raised its reads, as 1.0 took it, so that its index read takes the
++    // tag after N's last stream read.
++    first_command = expand(32'h8500_0000, 32'h8e00_0000, 0, count, 1'b0);
++    wait_reads_raised(first_command);
+     void'(expand(32'h8600_0000, 32'h8f00_0000, 0, 48, 1'b0));
+     wait_idle();
+     if (slow_arid != 5'(tag) || watch_rise < 0 || watch_rise >= slow_return) begin
