@@ -202,6 +202,13 @@ check-scan: $(PLACED).v $(B)/11_final.v
 # override, because REV comes from the command line, and private, so that no stage below sees it.
 check-layout: override private REV := $(if $(filter-out base,$(REV)),zm,$(REV))
 
+# The 1.1 revisions hold more logic in the 1.0 outline: the drop's scan netlist fills 54% of it where the
+# 1.0 drop's filled 48% (runs/overlap.rst, depth trial). Their ceiling keeps the same 15% allowance for
+# placement repair and the scan enable tree over the scan netlist.
+ifneq ($(filter overlap zm_overlap,$(REV)),)
+check-layout check-final-layout: export FP_UTILIZATION_CEILING := 0.62
+endif
+
 check-final-layout: $(B)/11_final.def
 	python3 scripts/check_floorplan.py $(B)/11_final.def $(if $(filter-out base,$(REV)),--reference build/base/11_final.def)
 
