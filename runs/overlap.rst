@@ -115,3 +115,60 @@ The nets named on these edges are mostly the compressor's (775 of the 1,222
 names) and nets of the top (417). Nets of ``u_fetch``, where the command
 table and the reorder side sit, are named 12 times. None of the edges was over the real track count, and detailed
 routing left no marker.
+
+Testbench
+---------
+
+The bench patch (``eco/overlap/03-tb.patch``) attributes every read to one
+command in flight and checks it against that command's rules, and adds two
+checks of its own: a command's first read never leaves while an older command
+in flight still has index beats unread, and a command with no fault reads
+every index and stream beat of its blocks with reads of its own. Sign-off's
+bench takes at most twelve runs and 1.0 lists twelve, so each new case follows
+the 1.0 test of the run on its subject (``tb/tce_tb_overlap.svh``), and also
+runs alone as ``+test=overlap_NAME``:
+
+=========== ===================== ===========================================================
+Run         Case (alone)          What it does
+=========== ===================== ===========================================================
+latency     ``overlap_hits``      a 16-block miss followed at once by five hits, one sharing a
+                                  stream beat with it, in both read ID modes (design review
+                                  case 17)
+latency     ``overlap_long``      three short hits behind a 1,024-block expand, in both modes:
+                                  data, status and the 8-cycle bound (case 18)
+queue       ``overlap_malformed`` five malformed expands between misses and hits: completion
+                                  order and status (case 19)
+access      ``overlap_installs``  128 one-block misses queued at once on two lines of every
+                                  set, then the same 128, which must all hit (case 20)
+errors      ``overlap_errors``    seven expands in flight, one with SLVERR on a stream beat,
+                                  one with DECERR on an index line, one with a short length:
+                                  every other status stays 0
+resets      ``overlap_resets``    a core reset with the engine full, then a register reset in
+                                  the per-tag mode, each followed by a command in the first
+                                  cycle that ``dma_xcmd_ready`` allows
+=========== ===================== ===========================================================
+
+Two 1.0 cases relied on serialized commands and now wait between commands:
+the workload's contiguous short expands and the late-error cases of the
+errors run, which steer read tags and assume that a command's first index
+read follows the previous command's stream reads. Each new check was seen to
+fail once on a mutated copy of the RTL or of the bench's bookkeeping (listed in
+the patch's commit messages).
+
+Known weaknesses of the bench, found by reasoning and by the random runs:
+
+* A read that is both an older command's stream read and a younger
+  command's read after a hit cannot always be told apart at the pins. Such a
+  hit is counted as uncertain, and ``CACHE_HITS`` must then lie within the
+  uncertain range instead of matching exactly. In every run so far it matched
+  exactly, and with the 1.0 RTL no such read occurs.
+* Cycles in which a pending read ID mode change holds new reads are left out
+  of the 8-cycle hit bound, as the interface note now states (Header cache).
+  Random seed 9 meets one: a hit taken four cycles before a mode write loses
+  its read after the hit, and its stream is read from the index instead.
+* That no read is issued for a command after an error is not checked, since
+  the pins give no bound on when the engine sees the error (as in 1.0).
+
+The reference model covers the stream format and one command's blocks,
+status and malformed checks. It has no acceptance, order or completion logic,
+so release 1.1 changes nothing in it (its 68 tests pass unchanged).
