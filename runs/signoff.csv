@@ -25,6 +25,32 @@ tce,setup_slack_ns,0.035895
 tce,synth_cells,74384
 tce,timed_endpoints,75362
 tce,wire_length_um,644367
+tce_overlap,bench_compress_blocks_per_cycle,0.999
+tce_overlap,bench_expand_blocks_per_cycle,0.9872
+tce_overlap,bench_expand_bytes_per_block,21.0156
+tce_overlap,bench_fetch_bytes_per_cycle,30.662
+tce_overlap,bench_fp8_mixed_blocks_per_cycle,0.7871
+tce_overlap,bench_hit_address_cycles,7
+tce_overlap,bench_read_tags,32
+tce_overlap,bench_reorder_fetch_bytes_per_cycle,12.7459
+tce_overlap,bench_short_expand_blocks_per_cycle,0.4616
+tce_overlap,bench_spread_fetch_bytes_per_cycle,12.6789
+tce_overlap,cell_area_um2,15348.2
+tce_overlap,core_area_um2,36996.8
+tce_overlap,die_area_um2,38691.5
+tce_overlap,die_aspect_ratio,1.29173
+tce_overlap,excepted_endpoints,8
+tce_overlap,exceptions,8
+tce_overlap,expand_share_of_target,1.03916
+tce_overlap,fetch_share_of_bound,0.958187
+tce_overlap,hold_slack_ns,0.008763
+tce_overlap,max_delays_ns,2.823
+tce_overlap,period_ns,0.941
+tce_overlap,power_mw,71.5951
+tce_overlap,setup_slack_ns,0.034443
+tce_overlap,synth_cells,82758
+tce_overlap,timed_endpoints,88324
+tce_overlap,wire_length_um,754544
 tce_zm,bench_compress_blocks_per_cycle,0.999
 tce_zm,bench_expand_blocks_per_cycle,0.9631
 tce_zm,bench_expand_bytes_per_block,21.0078
