@@ -1,6 +1,9 @@
 include = ["signoff/tce.limits.toml", "signoff/tce_overlap.limits.toml"]
 design = "build/overlap/src/design.json"
 related_clocks = [["clk", "reg_clk"]]
+# The timing audit behind the clocks, sdc, constrained and exceptions checks took about 60 minutes on the
+# 1.1 layouts, at the tool's default time-out, and ran out of it when two sign-offs shared the machine.
+patience = 6
 
 [[mode]]
 name = "func"
