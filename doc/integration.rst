@@ -63,8 +63,10 @@ expand commands are handled:
   goals of 1.0.
 
 A DMA that offers expand commands as ``dma_xcmd_ready`` allows works with both
-releases. The figures in this note are those of release 1.0. Release 1.1 has
-none yet.
+releases. The figures in this note are those of release 1.0. Those of release
+1.1 are in the README (Release 1.1) and in the run record of release 1.1:
+the base with overlap is signed off, and the drop with overlap has a whole
+sign-off still to be made.
 
 Placement
 ---------

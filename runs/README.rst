@@ -10,55 +10,87 @@ their derated capacity; none was over the real track count. Area is the
 standard-cell area without fill and taps. The SRAM macros have typical views
 only, so every slack on their paths is an estimate.
 
-=== ======= ===== ============ ========= ======= ======= ========= ====== ========== ======================
-#   Commit   Rev  Stage        WNS (ps)  TNS     Hold    Overflow  DRC    Area um2   Record
-=== ======= ===== ============ ========= ======= ======= ========= ====== ========== ======================
-1   822e89e base  placement    +41.3     0       ideal   0         0      13,278     ``trial_netlist.rst``
-                  (plan's                        clocks                   (84.9%)
-                  outline)
-2   dfd876d base  final        +15.9     0       +10.7   158       0      13,225     ``first_full_pass.rst``
-                                                                          (48.2%)
-3   dfd876d zm    final        +24.4     0       +7.0    166       0      see record ``first_full_pass.rst``
-4   dfd876d base  sign-off     in record                                             ``first_full_pass.rst``
-5   e29c46c base  final        +21.4     0       +5.3    158       0      see record ``first_full_pass.rst``
-6   e29c46c zm    final        +28.6     0       +9.0    180       0      see record ``first_full_pass.rst``
-7   d7e1477 base  final        +28.2     0       +6.3    140       0      13,291     ``freeze_pass.rst``
-                                                                          (48.1%)
-8   d7e1477 zm    final        +25.4     0       +8.6    149       0      14,282     ``freeze_pass.rst``
-                                                                          (51.7%)
-9   d7e1477 base  sign-off     +35.9     0       +6.6                     13,292     ``freeze_pass.rst``
-                  (not
-                  recorded)
-10  84371a8 base  sign-off,    +35.9     0       +6.6                     13,292     ``freeze_pass.rst``
-                  recorded,
-                  PASS
-11  84371a8 zm    sign-off,    +34.0     0       +8.9                     14,283     ``freeze_pass.rst``
-                  recorded,
-                  PASS
-12  79b129c base  final, empty +28.2     0       +6.3    140       0      13,291     ``release.rst``
-                  build
-13  79b129c zm    final, empty +25.4     0       +8.6    149       0      14,282     ``release.rst``
-                  build
-14  5cfbfe5 base  sign-off,    +35.9     0       +6.6                     13,292     ``release.rst``
-                  recorded,
-                  PASS
-15  5cfbfe5 zm    sign-off,    +34.0     0       +8.9                     14,283     ``release.rst``
-                  recorded,
-                  PASS
-16  e829aae base  sign-off,    +35.9     0       +6.6                     13,292     ``release.rst``
-                  release,
-                  PASS
-17  73c0eba base  final, empty +28.2     0       +6.3    140       0      13,291     ``release.rst``
-                  build
-18  73c0eba zm    final, empty +25.4     0       +8.6    149       0      14,282     ``release.rst``
-                  build
-19  73c0eba base  sign-off,    +35.9     0       +6.6                     13,292     ``release.rst``
-                  release 1.0,
-                  PASS
-20  73c0eba zm    sign-off,    +34.0     0       +8.9                     14,283     ``release.rst``
-                  release 1.0,
-                  PASS
-=== ======= ===== ============ ========= ======= ======= ========= ====== ========== ======================
+=== ======= =========== ============ ========= ======= ======= ========= ====== ========== ======================
+#   Commit   Rev        Stage        WNS (ps)  TNS     Hold    Overflow  DRC    Area um2   Record
+=== ======= =========== ============ ========= ======= ======= ========= ====== ========== ======================
+1   822e89e base        placement    +41.3     0       ideal   0         0      13,278     ``trial_netlist.rst``
+                        (plan's                        clocks                   (84.9%)
+                        outline)
+2   dfd876d base        final        +15.9     0       +10.7   158       0      13,225     ``first_full_pass.rst``
+                                                                                (48.2%)
+3   dfd876d zm          final        +24.4     0       +7.0    166       0      see record ``first_full_pass.rst``
+4   dfd876d base        sign-off     in record                                             ``first_full_pass.rst``
+5   e29c46c base        final        +21.4     0       +5.3    158       0      see record ``first_full_pass.rst``
+6   e29c46c zm          final        +28.6     0       +9.0    180       0      see record ``first_full_pass.rst``
+7   d7e1477 base        final        +28.2     0       +6.3    140       0      13,291     ``freeze_pass.rst``
+                                                                                (48.1%)
+8   d7e1477 zm          final        +25.4     0       +8.6    149       0      14,282     ``freeze_pass.rst``
+                                                                                (51.7%)
+9   d7e1477 base        sign-off     +35.9     0       +6.6                     13,292     ``freeze_pass.rst``
+                        (not
+                        recorded)
+10  84371a8 base        sign-off,    +35.9     0       +6.6                     13,292     ``freeze_pass.rst``
+                        recorded,
+                        PASS
+11  84371a8 zm          sign-off,    +34.0     0       +8.9                     14,283     ``freeze_pass.rst``
+                        recorded,
+                        PASS
+12  79b129c base        final, empty +28.2     0       +6.3    140       0      13,291     ``release.rst``
+                        build
+13  79b129c zm          final, empty +25.4     0       +8.6    149       0      14,282     ``release.rst``
+                        build
+14  5cfbfe5 base        sign-off,    +35.9     0       +6.6                     13,292     ``release.rst``
+                        recorded,
+                        PASS
+15  5cfbfe5 zm          sign-off,    +34.0     0       +8.9                     14,283     ``release.rst``
+                        recorded,
+                        PASS
+16  e829aae base        sign-off,    +35.9     0       +6.6                     13,292     ``release.rst``
+                        release,
+                        PASS
+17  73c0eba base        final, empty +28.2     0       +6.3    140       0      13,291     ``release.rst``
+                        build
+18  73c0eba zm          final, empty +25.4     0       +8.6    149       0      14,282     ``release.rst``
+                        build
+19  73c0eba base        sign-off,    +35.9     0       +6.6                     13,292     ``release.rst``
+                        release 1.0,
+                        PASS
+20  73c0eba zm          sign-off,    +34.0     0       +8.9                     14,283     ``release.rst``
+                        release 1.0,
+                        PASS
+21  b6344bb zm_overlap  final, first +28.7     0       +8.9    233       0      16,354     ``overlap.rst``
+    (RTL                layout                                                  (59.2%)
+    patch)
+22  56098d2 both        depth trial  in record                                             ``overlap.rst``
+                        at 8, 12, 16
+23  ace4cda overlap     final        +22.9     0       +8.7    175       0      15,347     ``overlap.rst``
+                                                                                (55.6%)
+24  ace4cda zm_overlap  final        +34.0     0       +6.9    217       0      16,237     ``overlap.rst``
+                                                                                (58.8%)
+25  ace4cda overlap     sign-off,    +34.4     0       +8.8                     15,348     ``overlap.rst``
+                        recorded,
+                        PASS
+26  ace4cda zm_overlap  sign-off,    none                                                  ``overlap.rst``
+                        recorded,    (killed:
+                        first try    memory)
+27  ace4cda zm_overlap  sign-off,    +45.1     0       +4.9                     16,238     ``overlap.rst``
+                        recorded,
+                        FAIL (audit
+                        time-out)
+28  ace4cda all three   final, empty as rows                                               ``overlap.rst``
+                        build        23, 24
+29  22f1d90 overlap     sign-off,    none                                                  ``overlap.rst``
+                        release,
+                        no verdict
+                        (session
+                        ended)
+30  756463f zm_overlap  sign-off,                                                          ``overlap.rst``
+                        four audit
+                        checks,
+                        no result
+                        (session
+                        ended)
+=== ======= =========== ============ ========= ======= ======= ========= ====== ========== ======================
 
 Rows 5 and 6 rebuild rows 2 and 3 from the stitching stage on, after the fixes
 that the sign-off run of row 4 called for. Their RTL is that of dfd876d with
@@ -80,3 +112,16 @@ revisions from an empty build (routed netlists, abstracts, timing models and
 SPEF equal by SHA-256 to those of rows 12 and 13), and ``make release`` ran
 both release runs, each SIGNOFF PASS with nothing open and all 28 recorded
 figures matched, and ``make handoff``.
+
+Rows 21 to 30 are release 1.1 (``overlap.rst``). Row 21 routed the drop with
+overlap from an earlier RTL patch to judge the frozen outline, and row 22
+synthesized both revisions at three table depths to fix the depth at 12.
+Rows 23 and 24 are the layouts that were signed off. Row 26 was stopped by
+the out-of-memory killer while a third sign-off process ran, and row 27 ran
+out of sign-off's time-out in the timing audit behind four checks. Row 28
+rebuilt the 1.0 base and both 1.1 revisions from an empty build in a clean
+checkout, equal by SHA-256 to rows 23 and 24, and row 29 is the base with
+overlap's release run from there. Row 30 ran the four checks of row 27 again
+on the same layout with more time. Rows 29 and 30 were still in sign-off's
+timing audit when the session ended and gave no verdict. The slack of rows 25
+and 27 is sign-off's own, over every mode and corner.

@@ -65,7 +65,7 @@ routed with no router marker, 233 overflowing global-route edges and setup
 +28.7 ps at the slow corner, so the outline holds the drop with overlap.
 
 ``make final`` of both revisions at commit ace4cda, side by side at 5 threads,
-took about 12 minutes each. A second build of the drop in another checkout
+took about 17 minutes each. A second build of the drop in another checkout
 gave the same synthesized and routed netlists (SHA-256).
 
 ============================= ============ ============ ============ ============
@@ -172,3 +172,191 @@ Known weaknesses of the bench, found by reasoning and by the random runs:
 The reference model covers the stream format and one command's blocks,
 status and malformed checks. It has no acceptance, order or completion logic,
 so release 1.1 changes nothing in it (its 68 tests pass unchanged).
+
+Sign-off
+--------
+
+``make signoff REVS=overlap`` and ``REVS=zm_overlap`` ran at commit ace4cda on
+the layouts above, each ``make checks`` and then a whole recorded sign-off at
+6 cores. They were started side by side. The drop's first run was stopped by
+the machine's out-of-memory killer about a quarter of an hour in, when a third sign-off
+process (an early coverage and mutants run) shared the memory, and gave no
+result. It was started again once the base's run had passed its heaviest
+checks, with nothing else of that size beside it.
+
+The project checks passed on both revisions: power-up in four states, scan
+shift through all 16 chains of the placed and the routed netlist, the routed
+layout against the floorplan rules and the base's macros, keep-out and pins,
+the routed netlist proved equal to the RTL (``Verdict: EQUIVALENT (exit 0)``,
+``tools/excerpts/overlap_trial_equiv_ace4cda.txt``), the timing models within
+3.3 ps (base) and 1.3 ps (drop) of the flat block, and the abstract against the layout.
+
+The base with overlap gave SIGNOFF PASS: 29 passed with [frozen] against the
+1.0 base, and its 26 figures were recorded in ``runs/signoff.csv``. The whole
+``make signoff`` took about 103 minutes, 93 of them in sign-off.
+
+The drop with overlap gave SIGNOFF FAIL: 25 passed, and clocks, sdc,
+constrained and exceptions failed because the run behind them, sign-off's
+timing audit at the slow corner, had not finished after 60 minutes (``run
+openroad had not finished after 60 minutes (patience = 3 triples every
+time-out)``). The same audit took 60 minutes on the base with overlap and 53
+minutes on the 1.0 base, and this one shared the machine with the base's
+release run. Every other check passed, the goals included (short expand
+0.4471). Its figures were not kept as a record, since the run failed. The
+configurations now set ``patience = 6``, and the four checks were run again
+alone on the same layout (``signoff run signoff/tce_zm_overlap.toml --only
+clocks,sdc,constrained,exceptions``, at commit 756463f): the run was still in the audit at the end of this
+session and gave no result. The audit alone takes about an hour.
+
+Figures of 1.0 against 1.1, from sign-off's reports (``report.json``) of the
+release 1.0 runs and of these runs. Slacks are the worst over all modes and
+corners. Utilization and overflow come from the flow (Layout).
+
+============================== ================ ================ ================ ================
+Figure                         Base 1.0         Base 1.1         Drop 1.0         Drop 1.1
+============================== ================ ================ ================ ================
+short expand, blocks a cycle   0.0695           0.4616           0.0714           0.4471
+expand, blocks a cycle         0.9624           0.9872           0.9631           0.9783
+expand, share of target        1.013            1.039            1.014            1.030
+fetch, bytes a cycle           30.67            30.66            30.67            30.66
+fetch, share of bound          0.959            0.958            0.959            0.958
+per-tag fetch, bytes a cycle   11.61            12.75            11.00            11.90
+hit to address, cycles         7                7                7                7
+cells after synthesis          74,384           82,758           80,698           89,200
+registers                      17,615           20,760           18,382           21,561
+standard-cell area, um2        13,292           15,348           14,283           16,238
+setup slack, worst             +35.9 ps         +34.4 ps         +34.0 ps         +45.1 ps
+hold slack, worst              +6.6 ps          +8.8 ps          +8.9 ps          +4.9 ps
+power, workload (TT)           70.6 mW          71.6 mW          71.6 mW          72.7 mW
+IR drop VDD / VSS              0.71 / 0.68%     0.92 / 0.89%     0.70 / 0.68%     0.92 / 0.88%
+clock skew                     20.5 ps          28.4 ps          22.9 ps          not judged
+lines / branches covered       99.74 / 99.57%   99.65 / 99.38%   99.87 / 99.72%   99.66 / 99.39%
+mutants, all / control         100 / 95%        90 / 80%         100 / 95%        97 / 80%
+utilization, routed            48.1%            55.6%            51.7%            58.8%
+global-route overflow, edges   140              175              149              217
+============================== ================ ================ ================ ================
+
+The short-expand figure rose six-fold and every 1.0 goal held. The workload's
+expand figure rose from 0.962 to 0.987 blocks a cycle in the base and fetch
+kept its share of the bound. The 1.1 drop's clock skew was not judged, because
+it comes from the clocks check. Power rose by about 1 mW and static IR drop by
+0.2 points, both from the larger logic. Both stay far inside their limits.
+
+Worst paths
+-----------
+
+``make worst-paths`` found the worst path of each kind again in each run's
+routed netlist, effective SDC and SPEF, one mode and corner a session, as
+``runs/worst_paths.rst`` describes for 1.0 (the router's timer at 2 threads).
+*Sign-off* is the slack of the same endpoint in the run's ``sta.tsv``, *script*
+the slack of the path the script found, in ps. Where the two differ by more
+than a few ps the endpoint's worst path in sign-off starts elsewhere (from
+SRAM), or the capture edge of an output port is taken early, as in 1.0.
+
+Base with overlap
+~~~~~~~~~~~~~~~~~
+
+===================== ================================================== ========= ========
+Kind                  End                                                Sign-off  Script
+===================== ================================================== ========= ========
+reg to reg, SS        ``u_fetch.u_exp_ctrl.pick_placed/D``               +34.6     +30.7
+input to reg, SS      ``u_compress.u_stage.queue_count[1]/D``            +45.0     +44.9
+reg to output, SS     ``axi_wvalid``                                     +120.5    +92.2
+from SRAM, SS         ``u_fetch.u_hdr_cache.install_way[1]/D``           +88.6     +214.0
+into SRAM, SS         ``u_fetch.u_hdr_cache.u_hdr_tag0.u_macro/ce_in``   +122.8    +122.5
+clock-gate enable, SS ``u_fetch.u_rob.g_tag[26].u_link_gate.u_icg/ENA``  +60.5     +59.9
+hold, FF              ``u_fetch.u_exp_ctrl.g_entry[1].fields[48]/SI``    +8.8      +8.8
+hold reg to reg, FF   ``u_fetch.u_exp_ctrl.g_entry[1].fields[48]/SI``    +8.8      +8.8
+shift setup, SS       ``u_compress.u_stage.queue_count[1]/D``            +4574.0   +4573.9
+===================== ================================================== ========= ========
+
+Drop with overlap
+~~~~~~~~~~~~~~~~~
+
+===================== ================================================== ========= ========
+Kind                  End                                                Sign-off  Script
+===================== ================================================== ========= ========
+reg to reg, SS        ``u_expand.stage2_offset[7][7]/D``                 +45.1     +45.1
+input to reg, SS      ``u_compress.u_axi.axi_wvalid/D``                  +85.8     +85.8
+reg to output, SS     ``axi_arprot[1]``                                  +107.0    +82.3
+from SRAM, SS         ``u_fetch.u_hdr_cache.hit_vector[1]/D``            +146.2    +202.8
+into SRAM, SS         ``u_fetch.u_rob.u_rob1.u_macro/ce_in``             +143.3    +143.2
+clock-gate enable, SS ``u_fetch.u_rob.g_tag[11].u_tag_gate.u_icg/ENA``   +94.2     +93.8
+hold, FF              ``u_fetch.u_rd_sort.index_line[19]/SI``            +7.3      +7.2
+hold reg to reg, FF   ``u_dma_port.xcmd_pin_data[1]/SI``                 +9.4      +9.4
+shift setup, SS       ``u_dma_port.xrsp_held/D``                         +4559.6   +4559.6
+===================== ================================================== ========= ========
+
+The base's worst setup path is new logic: from ``stream_done`` of a table
+entry to ``pick_placed``, the register of the stream pick that the plan
+describes (``u_fetch.u_exp_ctrl``). The drop's worst setup path is the 1.0
+expander's. In the drop the worst hold slack over all corners is +4.9 ps at
+the typical corner (``hold_slack_func_TT``), which the script did not look at.
+
+Mutants
+-------
+
+Sign-off's mutant check passed on both revisions: 27 of 30 and 16 of 20
+control mutants caught in the base with overlap (90 and 80%), 29 of 30 and 16
+of 20 in the drop with overlap (97 and 80%), against 85 and 70%. Seven mutants
+survived in the base and five in the drop. Each was put into a copy of the
+1.1 sources and run through the twelve runs in the simulator:
+
+===== ================================================ ===========================================
+#     Mutant                                           Outcome
+===== ================================================ ===========================================
+5, 6  ``index_stop`` of the table never reset          not observable: an entry's flag is cleared
+                                                       when a command is taken, before any read
+7     stream list head compared with the wrong slot    observable: a younger command in table
+      (``tce_rob``)                                    place 0 loses a tag when a head tag is
+                                                       freed in the same cycle
+27    ``room`` of the compressor stuck at 1            observable: a long write stall overruns the
+      (1.0 logic)                                      burst queue
+96    constant bit in the stream-lead marks            not observable: the marks are written again
+                                                       before they are read
+99    a term of the expander's clock-gate enable       not observable: 1.0's survivor 97, another
+      (1.0 logic)                                      term keeps the gate open
+103   reset term of a table entry's clock-gate         not observable: the field is written before
+      enable                                           it is read after a command is taken
+109   ``pick_valid`` stuck at 1 in the stream pick     observable: a stream read is issued on a
+                                                       placement checked against the entry's old
+                                                       position, against the read rule
+===== ================================================ ===========================================
+
+The first number is the base's and the second the drop's where both kept the
+same mutant. Three bench cases now kill the observable three (commit ebc4112,
+in the patch set after the sign-off runs): ``funnel`` holds the write
+channel for 1,500 cycles during a long compress (27), ``latency`` runs
+one-block expands whose first entry ends a 256-byte index range (109), and
+``queue`` runs 240 expands of fixed-length blocks at a fixed latency after a
+core reset, which frees a head tag in the cycle of a younger command's second
+stream read in table place 0 (7). Each case was seen to fail with its mutant,
+in the simulator and, for 7 and 109, in Verilator as the sign-off bench runs
+it. With the unmutated sources the twelve runs pass, and sign-off's design
+and bench checks pass on the base with overlap with the same figures as the
+record. The sign-off mutant check itself was not run again with these cases.
+Mutant 7 survived in sign-off and was caught in the simulator by chance: the
+two draw different random data, so the cycle it needs came in only one of
+them. Mutant 109 also fails four-state runs, where an unused entry's position
+is unknown, but sign-off's two-state bench did not see it.
+
+Release 1.1
+-----------
+
+A clean clone of ace4cda, with ``build/`` on an empty folder, ran ``make
+final`` for the 1.0 base and both 1.1 revisions at 5 threads, the 1.1 pair
+side by side. The synthesized netlists, routed layouts, netlists and slow
+timing models came out equal by SHA-256 to those of the recorded runs, and
+the 1.0 base's routed netlist equal to release 1.0's. The checkout then moved
+to 22f1d90, which adds only the base with overlap's record, and ``make release
+REVS=overlap`` ran there: the project checks passed again (power-up,
+scan shift, layout against the base, equivalence, timing models, abstract),
+and sign-off's release run had passed every check it had finished when the
+session ended (lock, design, size, structure, placement, frozen, lvs, equiv,
+crossings, bench, coverage, grid, rtl, power, macros, electrical, parasitics,
+slack, corners, ir, routing and gatesim), with DRC, mutants and the timing
+audit still running. It gave no verdict, so the base with overlap has no release run on
+record yet.
+
+The drop with overlap has no passing recorded run yet, so its release run
+could not start (a release run compares its figures with the record).
