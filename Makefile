@@ -243,6 +243,7 @@ signoff:
 	for rev in $(filter $(REVS),$(REVISIONS)); do \
 	  config=signoff/tce$$( [ $$rev = base ] || echo _$$rev ).toml; \
 	  record=$$( case " $(RECORD_REVS) " in *" $$rev "*) echo --record;; esac ); \
+	  [ $$rev = base ] || $(MAKE) --no-print-directory final REV=base || exit 1; \
 	  $(MAKE) --no-print-directory final REV=$$rev || exit 1; \
 	  $(MAKE) --no-print-directory -k checks REV=$$rev || failed=1; \
 	  signoff run $$config $(SIGNOFF_FLAGS) $$record -j $(SIGNOFF_CORES) > build/$$rev/logs/signoff.log 2>&1 || failed=1; \
