@@ -77,3 +77,29 @@ tce_zm,setup_slack_ns,0.034007
 tce_zm,synth_cells,80698
 tce_zm,timed_endpoints,78430
 tce_zm,wire_length_um,678192
+tce_zm_overlap,bench_compress_blocks_per_cycle,0.999
+tce_zm_overlap,bench_expand_blocks_per_cycle,0.9783
+tce_zm_overlap,bench_expand_bytes_per_block,21.0078
+tce_zm_overlap,bench_fetch_bytes_per_cycle,30.662
+tce_zm_overlap,bench_fp8_mixed_blocks_per_cycle,0.7882
+tce_zm_overlap,bench_hit_address_cycles,7
+tce_zm_overlap,bench_read_tags,32
+tce_zm_overlap,bench_reorder_fetch_bytes_per_cycle,11.9048
+tce_zm_overlap,bench_short_expand_blocks_per_cycle,0.4471
+tce_zm_overlap,bench_spread_fetch_bytes_per_cycle,13.1219
+tce_zm_overlap,cell_area_um2,16237.9
+tce_zm_overlap,core_area_um2,36996.8
+tce_zm_overlap,die_area_um2,38691.5
+tce_zm_overlap,die_aspect_ratio,1.29173
+tce_zm_overlap,excepted_endpoints,8
+tce_zm_overlap,exceptions,8
+tce_zm_overlap,expand_share_of_target,1.02979
+tce_zm_overlap,fetch_share_of_bound,0.958187
+tce_zm_overlap,hold_slack_ns,0.004871
+tce_zm_overlap,max_delays_ns,2.823
+tce_zm_overlap,period_ns,0.941
+tce_zm_overlap,power_mw,72.6894
+tce_zm_overlap,setup_slack_ns,0.045144
+tce_zm_overlap,synth_cells,89200
+tce_zm_overlap,timed_endpoints,91528
+tce_zm_overlap,wire_length_um,779254
