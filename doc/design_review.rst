@@ -74,7 +74,7 @@ First review
      - Index lines passing on the read channel are installed. The end entry
        is not looked up at all.
      - run ``test=access`` (back-to-back short expands, figure ``short_expand_blocks_per_cycle``)
-     - closed by release 1.1: 16-block back-to-back expands run at 0.4616 blocks a cycle in the base with overlap (signed off) and 0.4471 in the drop with overlap (sign-off goals passed, its whole sign-off still open on a tool time-out), against 0.0695 and 0.0714 in release 1.0, whose rule stays as it was (``runs/overlap.rst``)
+     - closed by release 1.1: 16-block back-to-back expands run at 0.4616 blocks a cycle in the base with overlap (signed off) and 0.4471 in the drop with overlap (signed off), both release runs SIGNOFF PASS at c79bfc9, against 0.0695 and 0.0714 in release 1.0, whose rule stays as it was (``runs/overlap.rst``)
 
    * - 7
      - A lookup in flight at a miss refills the same line into a second way.

@@ -64,9 +64,10 @@ expand commands are handled:
 
 A DMA that offers expand commands as ``dma_xcmd_ready`` allows works with both
 releases. The figures in this note are those of release 1.0. Those of release
-1.1 are in the README (Release 1.1) and in the run record of release 1.1:
-the base with overlap is signed off, and the drop with overlap has a whole
-sign-off still to be made.
+1.1 are in the README (Release 1.1) and in the run record of release 1.1.
+Release 1.1 is commit c79bfc9: ``make handoff REVS=overlap`` and ``REVS=zm_overlap``
+collect its views under ``build/handoff/overlap`` and
+``build/handoff/zm_overlap``, with the same file names as those of 1.0.
 
 Placement
 ---------
@@ -401,9 +402,10 @@ latencies above, needs hold repair in the block before sign-off.
 Views
 -----
 
-``make handoff`` collects the hand-off views of both revisions from the
-routed builds into ``build/handoff/base/`` and ``build/handoff/zm/``, under the
-same file names in each.
+``make handoff`` collects the hand-off views of every revision, or of those
+that ``REVS`` names, from the routed builds into ``build/handoff/REV/``
+(``base`` and ``zm`` for release 1.0, ``overlap`` and ``zm_overlap`` for
+release 1.1), under the same file names in each.
 
 ======================================== ============================================
 File                                     Content

@@ -90,6 +90,25 @@ only, so every slack on their paths is an estimate.
                         no result
                         (session
                         ended)
+31  21ede77 zm_overlap  sign-off,    none                                                  ``overlap.rst``
+                        recorded     (killed:
+                                     memory)
+32  21ede77 overlap     sign-off,    none                                                  ``overlap.rst``
+                        release,
+                        no verdict
+                        (machine
+                        stopped)
+33  21ede77 all three   final, empty +22.9 /   0       +8.7 /  175 /     0      as rows    ``overlap.rst``
+                        build        +34.0             +6.9    217              23, 24
+34  21ede77 zm_overlap  sign-off,    +45.1     0       +4.9                     16,238     ``overlap.rst``
+                        recorded,
+                        PASS
+35  c79bfc9 overlap     sign-off,    +34.4     0       +8.8                     15,348     ``overlap.rst``
+                        release 1.1,
+                        PASS
+36  c79bfc9 zm_overlap  sign-off,    +45.1     0       +4.9                     16,238     ``overlap.rst``
+                        release 1.1,
+                        PASS
 === ======= =========== ============ ========= ======= ======= ========= ====== ========== ======================
 
 Rows 5 and 6 rebuild rows 2 and 3 from the stitching stage on, after the fixes
@@ -123,5 +142,14 @@ rebuilt the 1.0 base and both 1.1 revisions from an empty build in a clean
 checkout, equal by SHA-256 to rows 23 and 24, and row 29 is the base with
 overlap's release run from there. Row 30 ran the four checks of row 27 again
 on the same layout with more time. Rows 29 and 30 were still in sign-off's
-timing audit when the session ended and gave no verdict. The slack of rows 25
-and 27 is sign-off's own, over every mode and corner.
+timing audit when the session ended and gave no verdict. Row 31 was stopped by
+the out-of-memory killer after its design check, while a release run and a
+flow build shared the machine, and row 32 when the machine stopped. Row 33
+rebuilt the 1.0 base and both 1.1 revisions from an empty build in fresh
+checkouts (figures overlap / drop with overlap), the same slack and overflow
+as rows 23 and 24, and row 34 is the drop with overlap's recorded sign-off on
+it, alone on the machine. Rows 35 and 36 are release 1.1: the release runs
+in two of row 33's checkouts after they moved to c79bfc9, one after the
+other, each SIGNOFF PASS with nothing open and all 28 recorded figures
+matched, and ``make handoff``. The slack of rows 25, 27 and 34 to 36 is
+sign-off's own, over every mode and corner.

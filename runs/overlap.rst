@@ -206,7 +206,23 @@ release run. Every other check passed, the goals included (short expand
 configurations now set ``patience = 6``, and the four checks were run again
 alone on the same layout (``signoff run signoff/tce_zm_overlap.toml --only
 clocks,sdc,constrained,exceptions``, at commit 756463f): the run was still in the audit at the end of this
-session and gave no result. The audit alone takes about an hour.
+session and gave no result. The audit alone takes about an hour when other
+runs share the machine.
+
+A later recorded ``make signoff REVS=zm_overlap``, at 21ede77 with the bench
+cases of the Mutants section, was stopped by the out-of-memory killer right
+after its design check, because a release run and a flow build shared the
+machine, and gave no result. It was run again at 21ede77 on a fresh
+checkout's rebuilt layouts, alone on the machine at 8 cores: ``make checks``
+passed (power-up, scan shift through 16 chains of the placed and the routed
+netlist, layout against the floorplan rules at 58.8% and the base's macros,
+keep-out and pins, equivalence, timing models within 1.3 ps, abstract), and
+sign-off gave SIGNOFF PASS, 29 passed with [frozen] against the 1.0 base,
+and recorded its 26 figures in ``runs/signoff.csv`` (commit c79bfc9). The
+timing audit took 35 minutes and the whole ``make signoff`` 37. Its figures
+equal those of the failed run at ace4cda, apart from the checks that run
+gave no figure for (clock skew 24.9 ps, port skew 12.9 ps) and the control
+mutants (below).
 
 Figures of 1.0 against 1.1, from sign-off's reports (``report.json``) of the
 release 1.0 runs and of these runs. Slacks are the worst over all modes and
@@ -229,17 +245,18 @@ setup slack, worst             +35.9 ps         +34.4 ps         +34.0 ps       
 hold slack, worst              +6.6 ps          +8.8 ps          +8.9 ps          +4.9 ps
 power, workload (TT)           70.6 mW          71.6 mW          71.6 mW          72.7 mW
 IR drop VDD / VSS              0.71 / 0.68%     0.92 / 0.89%     0.70 / 0.68%     0.92 / 0.88%
-clock skew                     20.5 ps          28.4 ps          22.9 ps          not judged
+clock skew                     20.5 ps          28.4 ps          22.9 ps          24.9 ps
 lines / branches covered       99.74 / 99.57%   99.65 / 99.38%   99.87 / 99.72%   99.66 / 99.39%
-mutants, all / control         100 / 95%        90 / 80%         100 / 95%        97 / 80%
+mutants, all / control         100 / 95%        90 / 80%         100 / 95%        97 / 85%
 utilization, routed            48.1%            55.6%            51.7%            58.8%
 global-route overflow, edges   140              175              149              217
 ============================== ================ ================ ================ ================
 
 The short-expand figure rose six-fold and every 1.0 goal held. The workload's
 expand figure rose from 0.962 to 0.987 blocks a cycle in the base and fetch
-kept its share of the bound. The 1.1 drop's clock skew was not judged, because
-it comes from the clocks check. Power rose by about 1 mW and static IR drop by
+kept its share of the bound. The 1.1 drop's figures come from its recorded
+run at 21ede77, whose mutant check ran with the three bench cases of the
+Mutants section. Power rose by about 1 mW and static IR drop by
 0.2 points, both from the larger logic. Both stay far inside their limits.
 
 Worst paths
@@ -334,7 +351,13 @@ stream read in table place 0 (7). Each case was seen to fail with its mutant,
 in the simulator and, for 7 and 109, in Verilator as the sign-off bench runs
 it. With the unmutated sources the twelve runs pass, and sign-off's design
 and bench checks pass on the base with overlap with the same figures as the
-record. The sign-off mutant check itself was not run again with these cases.
+record. Sign-off's mutant check ran with these cases in the drop's recorded
+run at 21ede77: 29 of 30 and 17 of 20 control mutants caught (97 and 85%),
+with survivors 6, 96, 99 and 103 left, the four reasoned unobservable above.
+Mutant 109, a survivor of the drop's earlier run, is caught there by
+``latency``. The base with overlap's recorded run predates the
+cases; its release run is the first sign-off mutant check of it with them
+(Release 1.1).
 Mutant 7 survived in sign-off and was caught in the simulator by chance: the
 two draw different random data, so the cycle it needs came in only one of
 them. Mutant 109 also fails four-state runs, where an unused entry's position
@@ -355,8 +378,115 @@ and sign-off's release run had passed every check it had finished when the
 session ended (lock, design, size, structure, placement, frozen, lvs, equiv,
 crossings, bench, coverage, grid, rtl, power, macros, electrical, parasitics,
 slack, corners, ir, routing and gatesim), with DRC, mutants and the timing
-audit still running. It gave no verdict, so the base with overlap has no release run on
-record yet.
+audit still running. It gave no verdict. A second try from a clean clone of
+21ede77 passed the project checks and sign-off's lock, size, structure,
+placement, design and grid checks and was cut off when the machine stopped.
 
-The drop with overlap has no passing recorded run yet, so its release run
-could not start (a release run compares its figures with the record).
+Release 1.1 at commit c79bfc9
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two clean clones of 21ede77, each with ``build/`` on an empty folder, ran
+``make final`` for the 1.0 base and one 1.1 revision at 5 threads, side by
+side with the checkout of the drop's recorded run (about 15 minutes for each
+pair). The 1.0 base's routed netlist came out equal by SHA-256 to release
+1.0's in all three, and the drop with overlap's equal in the two that built
+it. The flow's own timing and overflow equal those of the layouts signed off
+at ace4cda (base with overlap setup +22.9 ps at slow and hold +8.7 ps at fast,
+175 overflowing edges; drop with overlap +34.0 and +6.9 ps, 217 edges; no
+router marker). The clones then moved to c79bfc9, which adds only the drop's
+record (Sign-off), and ran ``make release REVS=overlap`` and ``make release
+REVS=zm_overlap`` one after the other, each ``make -k checks``,
+``signoff run --release -j 8`` and ``make handoff``, alone on the machine.
+
+The base with overlap's release run gave SIGNOFF PASS, 30 passed with nothing
+open (``release`` true and ``not_run`` empty in its ``report.json``), and
+matched all 28 recorded figures. The whole ``make release`` took 33 minutes:
+
+::
+
+  signoff 1.6d: tce_overlap (block, asap7)
+  PASS  frozen       4 of 4 items passed, 273 s
+  PASS  slack        48 of 48 items passed, 653 s
+  PASS  rtl          6 of 6 items passed, 684 s
+  PASS  drc          3 of 3 items passed, 1332 s
+  PASS  ir           2 of 2 items passed, 1336 s
+  PASS  mutants      2 of 2 items passed, 1492 s
+  PASS  sdc          21 of 21 items passed, 1837 s
+  PASS  goals        9 of 9 items passed, 0 s
+     bench_short_expand_blocks_per_cycle 0.4616 (at least 0.4)
+  PASS  record       28 of 28 items passed, 0 s
+     setup_slack_ns 0.034443, recorded as 0.034443 (within 0.0188)
+     hold_slack_ns 0.008763, recorded as 0.008763 (within 0.0188)
+     power_mw 71.595, recorded as 71.595 (within 1.43)
+     bench_short_expand_blocks_per_cycle 0.4616, recorded as 0.4616
+     (within 0.00923)
+  SIGNOFF PASS tce_overlap: 30 passed; not applicable: antenna, rebuilt,
+  levels, faults
+
+Its mutant check is the first sign-off mutant check of the base with overlap
+with the bench cases of the Mutants section: 29 of 30 and 17 of 20 control
+mutants caught (97 and 85%, up from 90 and 80%), with survivors 5, 96, 99 and
+103 left, the four reasoned unobservable. Coverage was 99.65% of lines and
+99.38% of branches, clock skew 28.4 ps and port skew 12.8 ps.
+
+The drop with overlap's release run gave SIGNOFF PASS, 30 passed with
+nothing open, [frozen] against the 1.0 base included, and matched all 28
+recorded figures. The whole ``make release`` took 37 minutes:
+
+::
+
+  signoff 1.6d: tce_zm_overlap (block, asap7)
+  PASS  frozen       4 of 4 items passed, 254 s
+  PASS  slack        48 of 48 items passed, 500 s
+  PASS  rtl          7 of 7 items passed, 727 s
+     note: not a full proof: 1 of 66636 compare points rest on 20000 random
+     cycles (u_compress.u_ctrl.judge_past_top)
+  PASS  ir           2 of 2 items passed, 1194 s
+  PASS  drc          3 of 3 items passed, 1390 s
+  PASS  mutants      2 of 2 items passed, 1534 s
+  PASS  sdc          21 of 21 items passed, 2119 s
+  PASS  goals        9 of 9 items passed, 0 s
+     bench_short_expand_blocks_per_cycle 0.4471 (at least 0.4)
+  PASS  record       28 of 28 items passed, 0 s
+     setup_slack_ns 0.045144, recorded as 0.045144 (within 0.0188)
+     hold_slack_ns 0.004871, recorded as 0.004871 (within 0.0188)
+     power_mw 72.689, recorded as 72.689 (within 1.45)
+     bench_short_expand_blocks_per_cycle 0.4471, recorded as 0.4471
+     (within 0.00894)
+  SIGNOFF PASS tce_zm_overlap: 30 passed; not applicable: antenna, rebuilt,
+  levels, faults
+
+Its mutant check gave the recorded run's 29 of 30 and 17 of 20 with the same
+four survivors. The rtl check leaves the register of 1.0's drop to random
+cycles; ``make check-equiv-final`` ahead of both the recorded and the release
+run proved the whole routed netlist equal to its RTL.
+
+``make handoff`` collected the views of each revision in its clone
+(``build/handoff/overlap`` and ``build/handoff/zm_overlap``). Every hand-off
+SDC read on the routed netlist at its own corner with no message, and the
+manifests name commit c79bfc9 with a clean tree. The base with overlap's
+hand-off SDC gave setup +22.9 ps at slow and hold +8.8 ps at fast in
+``func``, against the flow's +22.9 and +8.7 ps. The drop with overlap's gave setup +34.0 ps
+at slow, as the flow, and hold +9.1 ps at fast against the flow's +6.9 ps; at
+the slow corner its hold is +26.6 ps against the flow's +8.9 ps, since the
+committed constraints time the port budgets against one register's clock pin
+and the hand-off files against the clock at the pin (integration notes,
+Views).
+
+From the manifests (size in bytes and the first 16 digits of SHA-256). The
+drop with overlap's netlist equals that of its recorded run's checkout. No
+digest of the base with overlap's recorded layout was kept, so its views are
+tied to the record by the flow's timing and sign-off's figures alone, which
+are equal:
+
+====================== ================================ ================================
+File                   Base with overlap                Drop with overlap
+====================== ================================ ================================
+``tce.gds``            177,378,188 6970c073c90887f1     182,484,804 bcc3931af16935e2
+``tce.lef``            2,955,254 4d4a2a591a2b37dd       3,312,535 462dbf6bd64e8fba
+``tce.v``              20,755,174 cc2ae55da9f8cd52      22,278,632 f23bb8a748cf338e
+``tce_slow.lib``       4,142,403 7da5833502ff413c       4,213,962 11315187d6b6d74a
+``tce_fast.lib``       4,088,184 84c49750e87f93d0       4,330,974 51796aef82531ea8
+``tce_slow.spef``      133,115,570 9e66adb4553e80ae     140,436,453 222ce44fff67c5b8
+``tce_fast.spef``      same as slow                     same as slow
+====================== ================================ ================================
