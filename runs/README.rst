@@ -109,6 +109,19 @@ only, so every slack on their paths is an estimate.
 36  c79bfc9 zm_overlap  sign-off,    +45.1     0       +4.9                     16,238     ``overlap.rst``
                         release 1.1,
                         PASS
+37  5f5d977 base, zm    final, empty +28.2 /   0       +6.3 /  140 /     0      13,291 /   ``release.rst``
+                        build        +25.4             +8.6    149              14,282
+38  5f5d977 base, zm    sign-off,    none                                                  ``release.rst``
+                        release,
+                        cut off
+39  5f5d977 base, zm    final, empty +28.2 /   0       +6.3 /  140 /     0      13,291 /   ``release.rst``
+                        build        +25.4             +8.6    149              14,282
+40  5f5d977 base        sign-off,    +35.9     0       +6.6                     13,292     ``release.rst``
+                        release,
+                        PASS
+41  5f5d977 zm          sign-off,    +34.0     0       +8.9                     14,283     ``release.rst``
+                        release,
+                        PASS
 === ======= =========== ============ ========= ======= ======= ========= ====== ========== ======================
 
 Rows 5 and 6 rebuild rows 2 and 3 from the stitching stage on, after the fixes
@@ -151,5 +164,15 @@ as rows 23 and 24, and row 34 is the drop with overlap's recorded sign-off on
 it, alone on the machine. Rows 35 and 36 are release 1.1: the release runs
 in two of row 33's checkouts after they moved to c79bfc9, one after the
 other, each SIGNOFF PASS with nothing open and all 28 recorded figures
-matched, and ``make handoff``. The slack of rows 25, 27 and 34 to 36 is
-sign-off's own, over every mode and corner.
+matched, and ``make handoff``. The slack of rows 25, 27, 34 to 36, 40 and 41
+is sign-off's own, over every mode and corner.
+
+Rows 37 to 41 check that both 1.0 configurations still build and pass from
+the tree of release 1.1, where the 1.0 sources are locked
+(``release.rst``, The 1.0 configurations after release 1.1). Row 37 rebuilt
+both from an empty build in a clean checkout of 5f5d977, with routed netlists
+and abstracts equal by SHA-256 to release 1.0's, and its release run, row 38,
+was cut off with its build folder when the machine stopped. Row 39 rebuilt
+them again on a new empty folder with the same result, and rows 40 and 41 are
+``make release REVS="base zm"`` there, each SIGNOFF PASS with nothing open
+and all 28 recorded figures matched.

@@ -260,6 +260,66 @@ File                   Base                             Zero-mask
 ``tce.gds``            159,104,152 bd9cbb6066f3182f     167,351,152 8e577e748bd06d58
 ====================== ================================ ================================
 
+The 1.0 configurations after release 1.1
+----------------------------------------
+
+Release 1.1 locks the 1.0 sources (``rtl/``, ``tb/``, ``design.json``) and
+applies its patch set to a copy, so both 1.0 configurations must still build
+and pass from the current tree. A clean clone of 5f5d977 (release 1.1's
+records on top of c79bfc9), with ``build/`` on an empty folder, ran ``make
+final REV=base`` and ``make final REV=zm`` side by side at 5 threads. A first
+such rebuild built both and its ``make release REVS="base zm"`` was cut off
+when the machine stopped, with its build folder; the second, on a new empty
+folder, is the one below.
+
+Both rebuilds gave release 1.0's layouts: the routed netlists and abstracts
+have the SHA-256 of the manifests above (``tce.v`` bcc9cc8899ce956c and
+92bba75e603e0b7f, ``tce.lef`` ae6c6902b19a17de and 463f13cfbcf9741a). ``make
+release REVS="base zm"`` then ran the project checks and the release run of
+each, base first, and ``make handoff``, alone on the machine (77 minutes in
+all). The project checks passed on both (power-up, scan shift on the placed
+and routed netlists, floorplan and layout check, routed netlist equal to the
+RTL, timing models within 1.7 ps of the flat timing in the base and 1.9 ps in
+the drop, abstracts).
+Both release runs gave SIGNOFF PASS with nothing open (``release`` true and
+``not_run`` empty in each ``report.json``) and all 28 recorded figures
+matched:
+
+::
+
+  signoff 1.6d: tce (block, asap7)
+  PASS  slack        48 of 48 items passed, 829 s
+  PASS  drc          3 of 3 items passed, 1350 s
+  PASS  mutants      2 of 2 items passed, 1459 s
+  PASS  sdc          21 of 21 items passed, 2240 s
+  PASS  goals        8 of 8 items passed, 0 s
+  PASS  record       28 of 28 items passed, 0 s
+  figures: ... power_mw=70.605 setup_slack_ns=0.035895 hold_slack_ns=0.006638 ...
+  SIGNOFF PASS tce: 29 passed; not applicable: frozen, antenna, rebuilt,
+  levels, faults
+
+  signoff 1.6d: tce_zm (block, asap7)
+  PASS  frozen       4 of 4 items passed, 329 s
+  PASS  slack        48 of 48 items passed, 590 s
+  PASS  rtl          7 of 7 items passed, 1472 s
+  PASS  drc          3 of 3 items passed, 1632 s
+  PASS  mutants      2 of 2 items passed, 1763 s
+  PASS  sdc          21 of 21 items passed, 2168 s
+  PASS  goals        8 of 8 items passed, 0 s
+  PASS  record       28 of 28 items passed, 0 s
+  figures: ... power_mw=71.625 setup_slack_ns=0.034007 hold_slack_ns=0.00888 ...
+  SIGNOFF PASS tce_zm: 30 passed; not applicable: antenna, rebuilt, levels,
+  faults
+
+The drop's rtl check again left its one register to random cycles
+(``u_compress.u_ctrl.judge_past_top``, 1 of 57,099 compare points), and the
+equivalence check ahead of the run proved the whole routed netlist equal to
+the RTL. ``make handoff`` collected both revisions' views; every hand-off SDC
+read on the routed netlist at its own corner with no message and gave the
+slacks of 73c0eba above, and the manifests name 5f5d977 with a clean tree.
+Every digest equals the table of Hand-off views but the two GDS streams,
+whose sizes are equal and whose write times differ.
+
 What was not run
 ----------------
 
