@@ -4,8 +4,9 @@ SHELL := /bin/bash
 
 # REVISION AND BUILD LAYOUT
 # base and zm are the revisions of release 1.0, overlap and zm_overlap add the overlapped expand commands of
-# release 1.1 to each. Every revision but the base is built from a patched copy of the 1.0 sources.
-REVISIONS := base zm overlap zm_overlap
+# release 1.1 to each, and fast is the 1.2 GHz grade of overlap (release 1.2). Every revision but the base is
+# built from a patched copy of the 1.0 sources.
+REVISIONS := base zm overlap zm_overlap fast
 REV ?= base
 # The revisions of make signoff, release and handoff. They always run in the order above, base first.
 REVS ?= $(REVISIONS)
@@ -67,7 +68,9 @@ endef
 # they may add files and runs.
 ZM_PATCHES := $(sort $(wildcard eco/zero_mask/*.patch))
 OVERLAP_PATCHES := $(sort $(wildcard eco/overlap/*.patch))
-PATCHES := $(if $(filter zm zm_overlap,$(REV)),$(ZM_PATCHES)) $(if $(filter overlap zm_overlap,$(REV)),$(OVERLAP_PATCHES))
+FAST_PATCHES := $(sort $(wildcard eco/fast/*.patch))
+PATCHES := $(if $(filter zm zm_overlap,$(REV)),$(ZM_PATCHES)) $(if $(filter overlap zm_overlap fast,$(REV)),$(OVERLAP_PATCHES)) \
+  $(if $(filter fast,$(REV)),$(FAST_PATCHES))
 SRC_INPUTS := design.json $(sort $(wildcard rtl/*.sv tb/*.sv tb/*/*.sv tb/*.svh)) $(PATCHES)
 SRC_COPY = rm -rf $(SRC)rtl $(SRC)tb && mkdir -p $(SRC) && cp -r rtl tb design.json $(SRC) \
   && for patch in $(PATCHES); do echo "$$patch"; patch -p1 -f --no-backup-if-mismatch -d $(SRC) < $$patch || exit 1; done \
@@ -83,14 +86,14 @@ $(DESIGN): FORCE
 endif
 
 # SYNTHESIS
-SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/func.sdc
+SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl tools/tools.mk $(FUNC_SDC)
 
 synth: $(B)/1_synth.v
 
 $(B)/1_synth.v: FORCE $(if $(SRC),$(DESIGN))
 	$(call stage,$@,$(SYNTH_INPUTS),$(SLOW_LIBS),\
-	  SYNTH_SDC=constraints/func.sdc $(SYNTH_RUN) $(B) $(RTL_FILES) > $(LOGS)/1_synth.log 2>&1 \
-	  && cp constraints/func.sdc $(B)/1_synth.sdc)
+	  SYNTH_SDC=$(FUNC_SDC) $(SYNTH_RUN) $(B) $(RTL_FILES) > $(LOGS)/1_synth.log 2>&1 \
+	  && cp $(FUNC_SDC) $(B)/1_synth.sdc)
 
 # PLACEMENT
 place: $(PLACED).def $(PLACED).v
@@ -141,7 +144,7 @@ release:
 
 # TESTS
 # Every step runs even after an earlier one failed, and the summary counts them.
-TEST_STEPS = model-tests bench overlap-sources overlap-bench flow equivalence early-signoff layout-check
+TEST_STEPS = model-tests bench overlap-sources overlap-bench fast-bench flow equivalence early-signoff layout-check
 .PHONY: $(addprefix test-,$(TEST_STEPS))
 
 test:
@@ -171,6 +174,11 @@ test-overlap-sources:
 test-overlap-bench:
 	$(MAKE) --no-print-directory src REV=overlap
 	signoff run signoff/tce_overlap.toml --only lock,design,bench --out build/test/signoff_overlap
+
+# The grade's patches apply after the overlap patches to the 1.0 tree.
+test-fast-bench:
+	$(MAKE) --no-print-directory src REV=fast
+	signoff run signoff/tce_fast.toml --only lock,design,bench --out build/test/signoff_fast
 
 test-flow: place
 
@@ -205,7 +213,7 @@ check-layout: override private REV := $(if $(filter-out base,$(REV)),zm,$(REV))
 # The 1.1 revisions hold more logic in the 1.0 outline: the drop's scan netlist fills 54% of it where the
 # 1.0 drop's filled 48% (runs/overlap.rst, depth trial). Their ceiling keeps the same 15% allowance for
 # placement repair and the scan enable tree over the scan netlist.
-ifneq ($(filter overlap zm_overlap,$(REV)),)
+ifneq ($(filter overlap zm_overlap fast,$(REV)),)
 check-layout check-final-layout: export FP_UTILIZATION_CEILING := 0.62
 endif
 
@@ -232,12 +240,12 @@ check-abstract:
 # SIGN-OFF
 # Whole runs take most of the machine's memory, so the revisions run one after the other. The base comes
 # first, because every other revision's layout check and [frozen] compare against its layout.
-# Only the 1.1 revisions are recorded. The released rows of base and zm in runs/signoff.csv stay as they
+# Only the 1.2 grade is recorded. The released rows of 1.0 and 1.1 in runs/signoff.csv stay as they
 # are, and their runs are compared with them.
 # Every check runs even after an earlier one failed, and the target fails if any did.
 SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
-RECORD_REVS ?= overlap zm_overlap
+RECORD_REVS ?= fast
 signoff:
 	@failed=0; \
 	for rev in $(filter $(REVS),$(REVISIONS)); do \

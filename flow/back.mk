@@ -100,6 +100,8 @@ $(FINAL).png: $(FINAL).def FORCE
 # Views of each revision in REVS under stable names, with stand-alone constraints of each mode and a manifest.
 HANDOFF := build/handoff/$(REV)
 HANDOFF_MODES := func shift
+HANDOFF_SDC_func := $(FUNC_SDC)
+HANDOFF_SDC_shift := $(SHIFT_SDC)
 HANDOFF_FILES := $(TOP).gds:$(FINAL).gds $(TOP).lef:$(FINAL).lef $(TOP).v:$(FINAL).v \
   $(TOP)_slow.lib:$(FINAL)_slow.lib $(TOP)_fast.lib:$(FINAL)_fast.lib \
   $(TOP)_slow.spef:$(FINAL)_slow.spef $(TOP)_fast.spef:$(FINAL)_fast.spef
@@ -121,9 +123,10 @@ check_sdc = mkdir -p $(B)/handoff_check && \
 handoff-views: $(VIEWS) $(FINAL).lef $(FINAL).v $(FINAL)_slow.spef $(FINAL)_fast.spef
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF) $(LOGS)
 	@for file in $(HANDOFF_FILES); do cp $${file#*:} $(HANDOFF)/$${file%%:*} || exit 1; done
-	@for mode in $(HANDOFF_MODES); do \
+	@for pair in $(foreach mode,$(HANDOFF_MODES),$(mode):$(HANDOFF_SDC_$(mode))); do \
+	  mode=$${pair%%:*}; \
 	  for corner in slow fast; do \
-	    python3 scripts/handoff_sdc.py constraints/$$mode.sdc --clock-report $(B)/reports/11_final_clock.txt \
+	    python3 scripts/handoff_sdc.py $${pair#*:} --clock-report $(B)/reports/11_final_clock.txt \
 	      --netlist $(FINAL).v --top $(TOP) --corner $$corner --out $(HANDOFF)/$(TOP)_$${mode}_$$corner.sdc || exit 1; \
 	    $(call check_sdc,$(HANDOFF)/$(TOP)_$${mode}_$${corner}.sdc,$${mode},$${corner}); \
 	  done; \
@@ -131,7 +134,7 @@ handoff-views: $(VIEWS) $(FINAL).lef $(FINAL).v $(FINAL)_slow.spef $(FINAL)_fast
 	@python3 scripts/handoff_manifest.py $(HANDOFF) --rev $(REV) --threads $(THREADS) --log $(LOGS)/11_final.log \
 	  $(foreach file,$(HANDOFF_FILES),--file $(subst :, ,$(file))) \
 	  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow fast,\
-	    --file $(TOP)_$(mode)_$(corner).sdc "constraints/$(mode).sdc + $(B)/reports/11_final_clock.txt"))
+	    --file $(TOP)_$(mode)_$(corner).sdc "$(HANDOFF_SDC_$(mode)) + $(B)/reports/11_final_clock.txt"))
 	@echo "hand-off views of $(REV) in $(HANDOFF)"
 
 # Any SDC of a mode, for example: make check-handoff-sdc REV=base MODE=func SDC=my.sdc
@@ -169,3 +172,20 @@ congestion-picture: $(B)/8_grt.def
 	PICTURE_DEF=$< PICTURE_PNG=$(CONGESTION_PNG) PICTURE_CONGESTION=$(LOGS)/8_grt_reroute.rpt PICTURE_UM_PER_PIXEL=0.57 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(THREADS) -exit flow/picture.tcl > $(LOGS)/congestion_picture.log 2>&1
 	grep -A12 "Final congestion report" $(LOGS)/congestion_picture.log
+
+# ENDPOINT SURVEY
+# Failing endpoints of a placed or routed layout under this revision's constraints, by unit and kind.
+# SURVEY_FROM may name another revision's layout, for example build/overlap/11_final to time the 1.1 base
+# against the 1.2 GHz grade.
+SURVEY_FROM ?= $(FINAL)
+SURVEY_DIR ?= $(B)/survey
+SURVEY_NAME = $(SURVEY_DIR)/$(notdir $(SURVEY_FROM))
+
+.PHONY: survey
+survey: $(SURVEY_FROM).odb
+	@mkdir -p $(SURVEY_DIR)
+	SURVEY_DB=$< SURVEY_TSV=$(SURVEY_NAME).tsv \
+	  SURVEY_PARASITICS=$(if $(filter %6_place,$(SURVEY_FROM)),placement,$(SURVEY_FROM)_slow.spef) \
+	  $(PNR_RUN) flow/survey.tcl > $(SURVEY_NAME).log 2>&1 || { tail -n 8 $(SURVEY_NAME).log; exit 1; }
+	python3 scripts/survey.py $(SURVEY_NAME).tsv | tee $(SURVEY_NAME).txt
+	cat $(SURVEY_NAME).tsv.slacks
