@@ -22,7 +22,10 @@ read_rtl -top $env(TOP) {*}$rtl_files
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 
 # SYNTHESIS
-synthesize -stages $out_dir/synth_stages
+# The 1.2 GHz grade asks for more effort (SYNTH_EFFORT), because at normal effort the layout of its netlist
+# missed the clock by up to 30 ps at global route, depending on the draw.
+set effort [expr {[info exists env(SYNTH_EFFORT)] ? [list -effort $env(SYNTH_EFFORT)] : {}}]
+synthesize -stages $out_dir/synth_stages {*}$effort
 
 # RESULTS
 report_results > $out_dir/synth_results.txt
