@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before design work, and a
 second set of cases was raised against it later. The overlapped expand
-commands of release 1.1 had a review of their own. Each row gives the failing
+commands of release 1.1 and the 1.2 GHz grade of release 1.2 had reviews of
+their own. Each row gives the failing
 case, its severity, the fix in the plan or the interface note, and the test or
 run that covers it. In the first two tables the state column gives the result
 of that run on the frozen RTL of release 1.0 (commit 2327ac7) with the
@@ -383,3 +384,108 @@ blocks a cycle rather than 0.52, and the depth of the command table sets the
 access run's figure. The target stays as the interface note gives it. Taking a
 command's entries from cached lines was dropped from the plan, because a stale
 line would then cost data (run ``test=access``, stale line).
+
+Review of release 1.2
+---------------------
+
+The plan of the 1.2 GHz grade was read against the requirements, the records
+of release 1.1, its RTL and its testbench, by a reviewer with no part in it.
+The reviewer ran nothing, so the projected figures in the cases are
+arithmetic. The cases continue the numbering above, and the state column gives
+the runs of the grade (``runs/fast.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 27 18 10
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - 22
+     - The workload's 4,096-block expand at 240 cycles of NoC latency. Stream
+       reads may hold only 26 of the 32 tags (6 are kept for index reads), a
+       tag lives about 254 cycles from issue to its last beat's release, and
+       the first index round trip grows to about 256 cycles inside the
+       measured span. Fetch projects to about 27.8 bytes a cycle, 0.87 of the
+       bound of 32 against the goal of 0.9. ``STREAM_AHEAD`` (240 blocks) and
+       ``INDEX_AHEAD`` (256 lengths) were sized for about 213 cycles and lose
+       their margin too, and the long expand's share of its target rests on
+       them.
+     - high
+     - The fetch side is resized for 240 cycles. Stream reads may use the
+       index reserve less the index reads in flight, or the reserve shrinks,
+       and the look-ahead and the length FIFO grow by at least 27 cycles of
+       blocks. ``READ_TAGS`` stays 32. The testbench sets its NoC latency in
+       one place.
+     - workload and access runs at 240 cycles before any layout, with fetch,
+       expand and short-expand figures; the fetch goal in the grade's
+       recorded sign-off
+     - closed: at 240 cycles the 1.1 RTL gave 27.89 bytes a cycle (0.871), the grade gives 30.30 (0.947) and expand 0.9898 blocks a cycle (1.042) in the simulator (``runs/fast.rst``, Trial 3)
+
+   * - 23
+     - The index arithmetic (length FIFO count into ``index_beat``) closes
+       the index issue loop. With a register in it the room check is one
+       cycle stale, so a command's first two index reads leave at t and t+1
+       against the same room. More lengths then arrive than the FIFO holds,
+       and in the one-ID mode the index beat waits behind the stream beats
+       that would drain the FIFO: deadlock. A plan that also forbade
+       pipelining the prefix sum, which is no loop, would block the drop's
+       later grade.
+     - high
+     - Only the running stream offset must turn every block with no register
+       in it. The index issue and the stream pick are control loops. A
+       register goes into one only if the loop then decides at most every
+       other cycle, or checks against the room less the reads issued the
+       cycle before. The prefix sum may be pipelined.
+     - a run of back-to-back index reads against a nearly full length FIFO
+       in the one-ID mode (data, no hang); the workload run's fetch figure;
+       an assertion that the length FIFO never overflows
+     - closed: run ``test=latency``, its case ``test=length_room`` in both read ID modes, passes; it hangs on a copy of the RTL whose room check ignores the previous cycle's reservation, and the assertion ``lengths_never_overflow`` fires on a copy that over-reserves (``runs/fast.rst``, Testbench)
+
+   * - 24
+     - A register on the tag macro's output moves the compare to age 3, while
+       the expander control counts hit and miss at age 2 and issues the read
+       after a hit at age 4 from the table's cached entry. ``CACHE_HITS`` and
+       ``CACHE_MISS`` then miscount, and a hit reads from the previous
+       lookup's entry. Registers on both SRAM paths named in the plan make hit
+       to address 9 cycles against 8.
+     - medium
+     - At most one register on the hit path, in one named place, with the
+       whole age schedule moved with it. The hit bound stays 8 cycles. Port
+       registers and the logic behind them leave reset together.
+     - run ``test=latency``, hit-to-address figure (at most 8); run
+       ``test=access``, the cache order and cache set checks with exact hit
+       and miss counts, and the stale-line check
+     - closed: no register added on the hit path; hit to address 7 cycles, and the cache order, cache set and stale-line checks pass with exact counts (``runs/fast.rst``, Testbench)
+
+   * - 25
+     - Found in the reading of the grade's RTL, present since release 1.0. A
+       long expand (800 blocks or more) meets an index fault, a bad length
+       or an error response on an index beat. The flagged lengths that the
+       generator pushes for the rest of the command are not counted as
+       pushed, so the stream lead takes them for stream already read, and
+       the lead limit holds back the stream reads of the good blocks before
+       the fault. The expander waits for their data, the length FIFO never
+       drains, and the command never completes. A throwaway stimulus
+       delivered 41 of 3,072 blocks in the grade, 76 in release 1.1 and 55 in
+       release 1.0.
+     - high
+     - The generator's lengths count as pushed (``tce_rd_sort``), so the
+       lead counts only lengths whose stream bytes are read. Releases 1.0
+       and 1.1 stay as released, and the fault is listed in their notes.
+     - run ``test=errors``, its case ``test=index_faults``: expands of 3,072
+       and 800 blocks with a bad entry at block 100 or 700, an error response
+       on an index beat, and mixed widths, in both read ID modes, under a
+       completion bound
+     - closed in release 1.2: the case passes; before the fix it hung in
+       all ten cases (41 to 643 blocks delivered). Open in 1.0 and 1.1
+
+The same reading found two smaller points. The length-room case used blocks
+of one width, so an overwritten length changed no data and only the
+assertion would have caught it; its blocks now have mixed lengths, and a
+copy of the RTL that over-reserves then fails on data. A term of the cut
+rule that ``whole_fits`` already implies was dropped.
+

@@ -34,16 +34,18 @@ takes power and IR drop at TT.
 Releases
 --------
 
-Each release is built in both revisions, which make selects by ``REV``:
+Releases 1.0 and 1.1 are built in both revisions, and release 1.2 in the
+base only. Make selects each by ``REV``:
 
-======= ========== ================ ===================================
-Release Revision   ``REV``          Sign-off configuration
-======= ========== ================ ===================================
-1.0     base       ``base``         ``signoff/tce.toml``
-1.0     zero-mask  ``zm``           ``signoff/tce_zm.toml``
-1.1     base       ``overlap``      ``signoff/tce_overlap.toml``
-1.1     zero-mask  ``zm_overlap``   ``signoff/tce_zm_overlap.toml``
-======= ========== ================ ===================================
+======= ============== ================ ===================================
+Release Revision       ``REV``          Sign-off configuration
+======= ============== ================ ===================================
+1.0     base           ``base``         ``signoff/tce.toml``
+1.0     zero-mask      ``zm``           ``signoff/tce_zm.toml``
+1.1     base           ``overlap``      ``signoff/tce_overlap.toml``
+1.1     zero-mask      ``zm_overlap``   ``signoff/tce_zm_overlap.toml``
+1.2     base, 1.2 GHz  ``fast``         ``signoff/tce_fast.toml``
+======= ============== ================ ===================================
 
 Release 1.1 is a functional change to both revisions of 1.0. It is kept as a
 patch set under ``eco/overlap/``, which make applies to a copy of the 1.0
@@ -68,6 +70,22 @@ releases. The figures in this note are those of release 1.0. Those of release
 Release 1.1 is commit c79bfc9: ``make handoff REVS=overlap`` and ``REVS=zm_overlap``
 collect its views under ``build/handoff/overlap`` and
 ``build/handoff/zm_overlap``, with the same file names as those of 1.0.
+
+Release 1.2 is the base of release 1.1 for the NPU's 1.2 GHz grade. It has the
+outline, keep-out, macro placement, pin positions and power grid of 1.0, and
+the pins, registers and rules of 1.1. At the pins it differs from 1.1 only
+in timing:
+
+* ``clk`` is 833 ps and ``reg_clk`` 1666 ps, still divided by two from the
+  core clock. Scan still shifts at 10 ns.
+* Every port budget keeps its share of the period (Pins and budgets).
+* It reads further ahead and holds more index lines for install, so its reads
+  can come in another order and at other times than in 1.1, within the rules
+  of the interface note. The NoC latency of 200 ns is 240 of its cycles.
+
+It takes an engine's place in the 1.2 GHz NPU only. Its views are collected by
+``make handoff REVS=fast`` under ``build/handoff/fast``, with the same file
+names, and its constraints and timing models are at 833 ps.
 
 Placement
 ---------
@@ -273,14 +291,15 @@ Pins and budgets
 
 Port budgets are counted from the mean clock arrival at the port registers:
 
-=================================== =========== =========================
-Ports                               Clock       Outside the block
-=================================== =========== =========================
-``dma_*``                           ``clk``     375 ps
-``axi_*``                           ``clk``     470 ps
-``axil_*``, ``irq``                 ``reg_clk`` 850 ps
-``scan_in``, ``scan_out`` (func)    ``clk``     470 ps
-=================================== =========== =========================
+=================================== =========== ================ ==============
+Ports                               Clock       Outside, 1.0     Outside, 1.2
+                                                and 1.1
+=================================== =========== ================ ==============
+``dma_*``                           ``clk``     375 ps           332 ps
+``axi_*``                           ``clk``     470 ps           416 ps
+``axil_*``, ``irq``                 ``reg_clk`` 850 ps           752 ps
+``scan_in``, ``scan_out`` (func)    ``clk``     470 ps           416 ps
+=================================== =========== ================ ==============
 
 The ready inputs of outgoing channels (``axi_awready``, ``axi_wready``,
 ``axi_arready``, ``dma_out_ready``, ``dma_crsp_ready``, ``dma_xrsp_ready``,
@@ -405,7 +424,8 @@ Views
 ``make handoff`` collects the hand-off views of every revision, or of those
 that ``REVS`` names, from the routed builds into ``build/handoff/REV/``
 (``base`` and ``zm`` for release 1.0, ``overlap`` and ``zm_overlap`` for
-release 1.1), under the same file names in each.
+release 1.1, ``fast`` for release 1.2), under the same file names in each.
+The constraints and timing models of ``fast`` are at 833 ps.
 
 ======================================== ============================================
 File                                     Content

@@ -7,11 +7,15 @@ register clock domain (the AXI4-Lite slave with its interrupt), and the clock,
 reset and scan pins. This note specifies what is seen at those pins. Every
 figure that a testbench needs is given here once.
 
-The note covers releases 1.0 and 1.1 of both revisions. The two releases have
-the same pins, registers, stream format, error rules and read rules. In
-release 1.0 an expand command waits until the one before it has issued all its
-reads, while in release 1.1 expand commands overlap. Where the two differ, the
-rule of each release is given.
+The note covers releases 1.0 and 1.1 of both revisions and release 1.2 of the
+base. The releases have the same pins, registers, stream format, error rules
+and read rules. In release 1.0 an expand command waits until the one before it
+has issued all its reads, while in release 1.1 expand commands overlap. Where
+the two differ, the rule of each release is given. Release 1.2 is the base of
+release 1.1 at a core clock of 1.2 GHz. It keeps every rule of release 1.1 at
+its pins, and its clocks and figures are in Speed grade of release 1.2. It
+reads further ahead to cover the longer NoC latency in cycles, so the order
+and timing of its reads can differ from release 1.1 within those rules.
 
 Pins
 ----
@@ -25,9 +29,9 @@ Clocks, resets and scan
 =============== === ===== ======================================================
 Port            Dir Width Function
 =============== === ===== ======================================================
-``clk``         in  1     core clock, 941 ps
-``reg_clk``     in  1     register clock, 1882 ps, every rising edge on a rising
-                          edge of ``clk``
+``clk``         in  1     core clock, 941 ps (833 ps in release 1.2)
+``reg_clk``     in  1     register clock, 1882 ps (1666 ps in release 1.2),
+                          every rising edge on a rising edge of ``clk``
 ``rst_n``       in  1     core reset, active low, asynchronous assertion
 ``reg_rst_n``   in  1     register reset, active low, asynchronous assertion
 ``scan_en``     in  1     scan shift enable, 0 in functional operation
@@ -488,6 +492,35 @@ edges of its clock after the pin rises.
   mode from the reset takes effect as after a write.
 * The first transfer after a reset ends can be made in the first cycle in
   which the port's ready is high.
+
+Speed grade of release 1.2
+--------------------------
+
+Release 1.2 runs the base with overlapped expand commands at 1.2 GHz in the
+same outline, with the same pins. The NoC, the DMA and the register bus of
+that NPU run faster in step, so every port keeps its share of the period.
+
+================================ ======================= =======================
+Item                             Releases 1.0 and 1.1    Release 1.2
+================================ ======================= =======================
+``clk`` period                   941 ps                  833 ps
+``reg_clk`` period               1882 ps                 1666 ps
+Scan shift clock                 10 ns                   10 ns
+DMA ports, outside the block     375 ps                  332 ps
+AXI4 ports, outside the block    470 ps                  416 ps
+AXI4-Lite ports and ``irq``      850 ps                  752 ps
+Scan pins in functional mode     470 ps                  416 ps
+NoC latency, 200 ns              213 cycles              240 cycles
+Back-to-back 16-block expands    0.4 blocks a cycle      0.354 blocks a cycle
+(access run)                     (1.1)
+================================ ======================= =======================
+
+The throughput bound of Expand holds with 0.833 in place of 0.941, which
+leaves it at 32 bytes a cycle for 32 tags. The short-expand figure keeps the
+rate of release 1.1 in time (0.425 blocks a nanosecond). A header hit still
+issues its stream read within 8 cycles of acceptance under the rules of
+Header cache, and resets still release two rising edges of their own clock
+after the pin rises. The grade is not offered for the zero-mask revision.
 
 Requests that meet
 ------------------

@@ -360,6 +360,131 @@ and 80,708 and 18,382, in 1.0. The layout estimate of synthesis meets the clock
 in both. The table is 2,220 of the added registers. Depths 8 and 16 were
 simulated, not synthesized.
 
+The 1.2 GHz grade (release 1.2)
+-------------------------------
+
+Release 1.2 is the base with overlapped expand commands at a core clock of
+833 ps and a register clock of 1666 ps, in the 1.0 outline with the 1.0 pins.
+It is the patch set ``eco/fast/`` (``REV=fast``), applied after
+``eco/overlap/`` to a copy of the 1.0 sources: ``01-fetch.patch`` resizes the
+fetch side, and ``09-tb.patch`` sets the testbench's NoC latency and period.
+Its functional constraints are ``constraints/fast_func.sdc``, the 1.0 ones
+with the grade's periods and port budgets. The shift mode keeps the 1.0
+constraints, since scan still shifts at 10 ns.
+
+Endpoint survey
+~~~~~~~~~~~~~~~
+
+Timed unchanged against the grade's constraints, the signed-off 1.1 layout
+misses setup at 2,295 endpoints by up to 85 ps (TNS -64 ns). The misses are
+spread over the whole expand side and the lanes of both datapaths, with the
+stream pick of the command table (``pick_placed``) worst. Synthesized,
+placed and routed at 833 ps, the same RTL meets setup by 12 ps and hold by
+6 ps in the flow's own timing, with 9.7% SLVT cells. The two control loops
+that the 1.1 records showed as the longest paths (the stream pick and the
+index arithmetic into ``index_beat``) therefore keep their 1.1 logic, and no
+register is added for timing. The survey and the trial are in the run record
+(``runs/fast.rst``).
+
+Rules for paths that do not close
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A path that placement, sizing and Vt cannot close gets an RTL change by its
+kind:
+
+* The running stream offset (the 6-bit add and its fan-out to the funnel
+  selects) must turn every block. It gets no register and is closed by
+  precomputed sums, duplicated selects and placement.
+* The index issue (room against the reserved length FIFO space) and the
+  stream pick are control loops. A register goes into one only if the loop
+  then decides at most every other cycle, or checks against the room less the
+  reads issued in the cycle before. With a stale room check two index reads
+  pass against the same room, more lengths arrive than the FIFO holds, and in
+  the one-ID mode the index beat then waits behind the stream beats that
+  would drain it.
+* The zero-mask prefix sum works on one block's widths and is no loop, so it
+  may be pipelined at the cost of compress latency.
+
+The hit path is scheduled by fixed ages in the expander control: hit and miss
+are counted at age 2, the read after a hit leaves at age 4, and the cached
+entry is written four cycles after acceptance. At most one register may be
+added on it, and the whole age schedule then moves, which makes hit to address
+8 cycles, the limit. The grade adds none, so hit to address stays 7 cycles.
+
+Fetch side at 240 cycles
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 833 ps the NoC's 200 ns are 240 cycles, and a tag is held about 251 cycles
+from issue until its last beat leaves. Thirty-two tags then carry
+32 x 256 / 251 = 32.6 bytes a cycle, just over the read channel's 32, but only
+if nearly every read is a whole 256-byte chunk. With the 1.1 sizes the
+workload's fetch figure fell to 27.9 bytes a cycle, 0.87 of the bound. Two
+causes were found in the trials:
+
+* The index read cut. A read that does not fit the length FIFO whole may be
+  cut to four beats. On an incompressible stream the index runs about 300
+  lengths ahead of the stream reads, the FIFO stays full, and room opens as
+  the expander drains it, so every index read was cut to four beats. About
+  one tag in six then carried half a chunk, and fetch stayed at 28.5 bytes a
+  cycle (0.89) whatever the sizes.
+* The install queue. An install into the header cache takes three cycles,
+  and an 8-beat index read brings eight lines. With two places the index side
+  held the one-ID read channel for about seven cycles a read, the stream beats
+  behind it waited, and the expander ran dry once every 64 blocks.
+
+The grade therefore changes two rules and four sizes:
+
+============================== ======= ======= =====================================
+Item                           1.1     1.2     Reason
+============================== ======= ======= =====================================
+index read cut                 always  index   cut to four beats only while the
+                                       behind  index is fewer than ``CUT_LIMIT``
+                                               (128) lengths ahead of the stream
+                                               reads, else wait for a whole read
+install queue                  2       6       an 8-beat read brings eight lines
+                                               while about three are installed
+``INDEX_AHEAD``                256     288     256 x 240 / 213, one round trip of
+                                               lengths
+``STREAM_AHEAD``               240     336     240 x 240 / 213 = 270, rounded to 272,
+                                               and one whole index read (64) more,
+                                               because whole reads land 64 lengths
+                                               at a time
+``LEN_FIFO_DEPTH``             512     640     288 + 336 + 16, as 1.0 took
+                                               256 + 240 + 16
+``INDEX_TAGS``                 6       3       tags that stream reads leave to the
+                                               index; six cost 0.6 bytes a cycle
+                                               of fetch at 240 cycles
+============================== ======= ======= =====================================
+
+The length FIFO keeps its eight banks, now of 80 rows, and its row pointers
+wrap at the row count instead of at a power of two. An assertion in
+``tce_len_fifo`` fails the simulation if lengths are ever written beyond the
+depth.
+
+The cut rule takes no register. ``index_behind`` is formed from the existing
+counts of lengths received and lengths covered by stream reads, and it can
+only hold an index read back. Every index read still reserves its lengths
+against the current room, so the loop rule above holds. It cannot deadlock:
+while a cut is held back, the head command has at least 128 lengths whose
+stream bytes are not yet read, so its stream reads can leave, the expander
+drains those lengths, and either the count falls under the limit or a whole
+read fits (64 lengths, less than the 288 of ``INDEX_AHEAD`` and the FIFO's
+640). That holds in both read ID modes, since it does not depend on the order
+in which reads return. A command whose index side is not on the head
+always counts as behind.
+
+Vt plan
+~~~~~~~
+
+Synthesis maps the flops to LVT cells with a scan twin, and the clock trees
+are LVT as in 1.0. Logic cells may be SLVT in every stage, from synthesis
+through the routed ECO, and the repair may also swap a flop on a critical
+path to its SLVT twin. The specification allows 35% SLVT cells. The 1.1 RTL
+routed at 833 ps with 9.7%, so the grade has room for repair at the last
+stages. The grade is synthesized at high effort, because at normal effort
+the result at global route hung on the draw of the netlist (from -30 to
++4 ps of setup slack).
+
 Memories
 --------
 

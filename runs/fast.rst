@@ -1,0 +1,219 @@
+The 1.2 GHz grade, release 1.2
+==============================
+
+Release 1.2 is the base with overlapped expand commands at a core clock of
+833 ps (plan, The 1.2 GHz grade). It is the patch set ``eco/fast/``, applied
+by make after ``eco/overlap/`` to a copy of the 1.0 sources (``REV=fast``),
+with constraints of its own for the functional mode
+(``constraints/fast_func.sdc``) and the 1.0 shift constraints. It is placed
+and routed from the 1.0 floorplan scripts and settings, so the outline,
+keep-out, macro placement, pins and power grid are those of 1.0.
+
+We timed first and changed RTL last. The signed-off 1.1 layout was timed
+against the grade's constraints, the 1.1 RTL was then synthesized, placed and
+routed at 833 ps, and the fetch side was sized in simulation at 240 cycles of
+NoC latency. Only what these trials showed went into the patch set.
+
+Trial 1: the 1.1 layout at 833 ps
+---------------------------------
+
+``make final REV=overlap`` rebuilt the signed-off 1.1 base from an empty build
+(commit 3de76b2 with the grade's make changes, 5 threads). Its routed netlist
+and abstract are equal by SHA-256 to the release 1.1 hand-off (``tce.v``
+cc2ae55d, ``tce.lef`` 4d4a2a59). ``make survey REV=fast
+SURVEY_FROM=build/overlap/11_final`` timed that layout, unchanged, with its
+extracted parasitics under ``constraints/fast_func.sdc`` (``flow/survey.tcl``,
+``scripts/survey.py``), in the functional mode at the slow corner for setup and
+the fast corner for hold.
+
+Setup fails at 2,295 endpoints with a TNS of -64.2 ns and a worst slack of
+-85.1 ps. Hold passes (+8.7 ps), since the clock period does not enter it.
+
+=========================== =========== ========= ========== ========
+Unit of the endpoint        Kind        Endpoints Worst (ps) TNS (ns)
+=========================== =========== ========= ========== ========
+``u_fetch.u_exp_ctrl``      reg to reg  612       -85.1      -16.88
+``u_fetch.u_rob``           reg to reg  443       -77.3      -12.87
+``u_fetch.u_rd_sort``       reg to reg  419       -71.7      -12.54
+``u_fetch.u_rd_axi``        reg to reg  252       -61.3      -3.24
+``u_fetch.u_len_fifo``      reg to reg  62        -74.3      -1.17
+``u_fetch.u_hdr_cache``     reg to reg  5         -55.9      -0.11
+``u_fetch.u_rob``           reg to gate 72        -59.1      -1.70
+``u_fetch.u_exp_ctrl``      reg to gate 12        -38.9      -0.26
+``u_expand``, eight lanes   reg to reg  192       -67.6      -8.40
+``u_expand``, other         reg to reg  5         -68.2      -0.24
+``u_compress``, eight lanes reg to reg  178       -68.8      -5.36
+``u_compress``, other       reg to reg  33        -79.2      -1.03
+``u_compress``, other       port to reg 1         -14.7      -0.01
+``u_regs``                  reg to reg  4         -71.8      -0.15
+``u_dma_port``              reg to reg  5         -65.3      -0.22
+=========================== =========== ========= ========== ========
+
+The worst path of each kind:
+
+* reg to reg, -85.1 ps: ``u_fetch.u_exp_ctrl.stream_done[1]`` to
+  ``pick_placed``, the stream pick of the command table, which the plan named.
+* reg to gate, -59.1 ps: ``u_fetch.u_rd_sort.a_toggle`` to the enable of a
+  tag's clock gate in the reorder buffer.
+* port to reg, -14.7 ps: ``axi_wready`` to the staging count
+  ``u_compress.u_stage.queue_count[1]``.
+
+The misses are spread over every unit of the expand side and the lanes of
+both datapaths by 60 to 85 ps, about the 108 ps that the period shrank less
+the 23 ps that the 1.1 layout had to spare. They are not a few long paths
+but a layout made for another clock.
+
+Trial 2: the 1.1 RTL placed and routed at 833 ps
+------------------------------------------------
+
+The same RTL was synthesized at 833 ps and taken through the whole flow in a
+trial folder (``make build/trial_fast11/11_final.odb REV=fast
+B=build/trial_fast11 SRC=build/trial_fast11/src/ FAST_PATCHES=``, 4 threads).
+Logic cells may use SLVT anywhere, as in 1.1, and the flops and the clock
+trees stay LVT.
+
+================================= ============ ============ ============
+Figure (flow timing)              Synthesis    Placement    Routed
+================================= ============ ============ ============
+setup WNS, slow                   -62 ps (est) +24.7 ps     +12.1 ps
+failing setup endpoints           ..           0            0
+hold WNS, fast                    ..           ideal clocks +6.2 ps
+cells                             83,065       88,826       96,415
+SLVT share                        10.3%        9.1%         9.7%
+utilization (project's measure)   ..           53.1%        55.6%
+global-route overflow (edges)     ..           ..           215
+router markers                    ..           ..           0
+================================= ============ ============ ============
+
+The synthesis estimate misses on the output ``dma_xcmd_ready``, whose
+asynchronous-reset flop also drives 121 loads inside the block. Placement
+buffers that net and the miss is gone. After the clock tree the slack was
+-17.3 ps before repair and +4.8 ps after it, and +11.0 ps after repair at
+global route. The 1.1 base at 941 ps took the same path (+36.5, +1.0, +5.6,
++21.2 and +22.9 ps).
+
+Placement, sizing and Vt therefore close the 1.1 RTL at 833 ps with no RTL
+change, and the stream pick and the index arithmetic keep their 1.1 logic.
+The SLVT share stays far under the 35% allowed.
+
+Trial 3: the fetch side at 240 cycles
+-------------------------------------
+
+The workload, access and latency runs of the testbench were run in the
+simulator (four-state, seed 1) with the NoC latency at 240 cycles and the
+period figure at 0.833 ns, first on the 1.1 RTL and then on each fetch
+change, every change a patch after ``eco/overlap/`` in a trial folder. Short
+expand is the access run's figure, and hit is ``hit_address_cycles``.
+
+=============================== ====================== ======= ======= ======= ======= ====== === ========
+Trial                           Change                 Fetch   Share   Expand  Share   Short  Hit Compress
+                                                       (B/cy)  of 32   (bl/cy) of 0.95
+=============================== ====================== ======= ======= ======= ======= ====== === ========
+1.1 at 941 ps, 213 cycles       none                   30.66   0.958   0.9731  1.024   0.4542 7   0.9990
+1.1 RTL                         none                   27.89   0.871   0.9159  0.964   0.4144 7   0.9990
+sizes                           index reserve 3,       28.52   0.891   0.9729  1.024   0.4059 7   0.9990
+                                ahead 272 / 288, FIFO
+                                576
+sizes, reserve 1                as above, reserve 1    28.62   0.894   0.9729  1.024   0.4059 7   0.9990
+sizes, larger                   ahead 400 / 400, FIFO  28.42   0.888   0.9656  1.016   0.4085 7   0.9990
+                                1024
+whole index reads only          cut at 64 lengths      27.86   0.871   0.8585  0.904   0.4059 7   0.9990
+whole reads, 6-place queue      as above, install      30.55   0.955   0.9008  0.948   0.4052 7   0.9990
+                                queue of 6
+6-place queue alone             1.1 cut rule           28.50   0.891   0.9559  1.006   0.4052 7   0.9990
+cut while behind, 128           6-place queue, stream  30.30   0.947   0.9898  1.042   0.4052 7   0.9990
+(chosen)                        ahead 336, FIFO 640
+=============================== ====================== ======= ======= ======= ======= ====== === ========
+
+Sizes alone moved fetch no further than 28.6 bytes a cycle whatever the
+index reserve (1 to 6), the index look-ahead (192 to 400) and the FIFO depth
+(544 to 1,024). A per-cycle trace of the fetch control in the steady state of
+the workload's incompressible expand showed why:
+
+* the tags were the limit, with none free in most cycles, each held 251
+  cycles, and 0.92 beats a cycle coming back;
+* 108 of 109 index reads were four beats. The index ran about 300 lengths
+  ahead of the stream reads, the length FIFO stayed full, and each read left
+  as soon as 32 lengths of room had opened.
+
+Whole index reads alone made things worse. Each 8-beat index read held the
+one-ID read channel for about 16 cycles, because the header cache installs a
+line in three cycles and its queue had two places. The stream beats behind
+it waited, and the expander ran dry for about 11 cycles in every 64 blocks
+(0.8585, near 64 / 75). Six places hold a whole read's lines, and whole reads
+then serve the incompressible stream. The compressible long expand, whose
+index runs only 20 to 30 lengths ahead of its stream reads, still needs cut
+reads, so cuts are kept while the index is fewer than 128 lengths ahead. The
+stream look-ahead grew by one whole read (64 lengths) to 336, since lengths
+now land 64 at a time, and the FIFO to 288 + 336 + 16 = 640.
+
+With the chosen change, 59 of the 70 index reads of the incompressible
+expand are whole, its steady state is one beat a cycle, and the figure is
+held under 1.0 only by the first round trip, in which only index beats flow.
+Neighbouring settings (stream look-ahead 304 to 368, limit 96 to 192, 5 to 8
+places) all gave an expand share of 1.029 or more. Synthesis of the chosen
+RTL gave 85,770 cells, 3,000 more than the 1.1 base: the six install places
+(about 1,200) and the 640-entry FIFO (448 flops and its gates).
+
+Testbench
+---------
+
+The bench patch (``eco/fast/09-tb.patch``) sets the NoC latency once
+(``NOC_LATENCY``, 240 cycles) and uses it for the NoC model's default, the
+five test cases and the six overlap calls that took the 1.1 latency. The
+deliberate spreads (20 to 300 cycles and the like) stay. The clock period in
+the grade's ``design.json`` is 0.833 ns and the register clock 1.666 ns.
+Sign-off's bench takes at most twelve runs and 1.0 lists twelve, so the two
+new cases follow the run on their subject and also run alone:
+
+=========== ===================== ============================================================
+Run         Case (alone)          What it does
+=========== ===================== ============================================================
+latency     ``length_room``       a 3,072-block expand and eight queued 256-block expands of
+                                  mixed lengths, with ``dma_out_ready`` low 400 of every 500
+                                  cycles, so that index reads leave back to back against a
+                                  nearly full length FIFO, in both read ID modes: data, a
+                                  completion bound, and at least one index read within 64
+                                  lengths of full (design review case 23)
+errors      ``index_faults``      expands of 3,072 and 800 blocks with a bad length at block
+                                  100 or 700, an error response on the index beat of block
+                                  100, and mixed widths, in both read ID modes: data, zeros
+                                  from the fault on, status and a completion bound (case 25)
+=========== ===================== ============================================================
+
+Each new check was seen to fail once on a bad input, in throwaway copies:
+
+* ``length_room`` hung in the one-ID pass on the 1.1 RTL with a room check
+  that ignores the previous cycle's reservation, and in the per-tag pass on
+  the grade's RTL with the same fault, where the overflow assertion fired
+  too. With a room check that over-reserves by 64 lengths and the assertion
+  taken out, the case with blocks of one width passed, and with mixed
+  lengths it fails on data.
+* ``index_faults`` hung in all ten cases on the grade's RTL before the fix of
+  case 25, with 41 to 643 blocks delivered, and its guard fails when the
+  fault is not injected.
+* ``lengths_never_overflow`` fired on a copy whose room check counts 320
+  lengths too many.
+
+The cache order check stays exact (the hit and miss pattern of every set,
+``CACHE_HITS`` up by 384 and ``CACHE_MISS`` by 512). The cache set check
+counts exactly four hits. The stale-line check prints a note instead of
+failing when the expand after the rewrite misses, as in 1.1, and it hit in
+every run here. Where overlap makes a hit ambiguous at the pins, the end of
+every run still checks ``CACHE_HITS`` against a range, as in 1.1.
+
+All twelve runs pass at seeds 1 and 2 in the simulator (``make sim
+REV=fast``, commit 529f30c) and in sign-off's bench. The figures of the
+simulator at 240 cycles:
+
+================================ ========= =========
+Figure                           1.1 RTL   Grade
+================================ ========= =========
+fetch, bytes a cycle             27.89     30.30
+expand, blocks a cycle           0.9159    0.9898
+short expand, blocks a cycle     0.4144    0.4052
+compress, blocks a cycle         0.9990    0.9990
+hit to address, cycles           7         7
+spread fetch, bytes a cycle      ..        14.69
+reorder fetch, bytes a cycle     ..        13.77
+================================ ========= =========
