@@ -209,15 +209,16 @@
        count <= count + COUNT_BITS'(push_count) - COUNT_BITS'(read_go);
        readable <= readable + COUNT_BITS'(staged_count) - COUNT_BITS'(read_go);
      end
-@@ -143,4 +161,10 @@
+@@ -143,4 +161,11 @@
    assign el_err_format = flagged && out_word[0];
    assign el_err_bus = flagged && out_word[1];
  
 +  // CHECKS
 +  // The reservations of the fetch control keep the lengths within the depth.
-+  // A length written beyond it would overwrite one not yet read.
++  // A length written beyond it would overwrite one not yet read. The count is
++  // unknown from power-up until the first reset, so the check waits for it.
 +  lengths_never_overflow : assert property (@(posedge clk) disable iff (!rst_n)
-+    {1'b0, count} + (COUNT_BITS + 1)'(push_count) <= (COUNT_BITS + 1)'(LEN_FIFO_DEPTH) + (COUNT_BITS + 1)'(read_go));
++    !$isunknown({count, push_count, read_go}) |-> {1'b0, count} + (COUNT_BITS + 1)'(push_count) <= (COUNT_BITS + 1)'(LEN_FIFO_DEPTH) + (COUNT_BITS + 1)'(read_go));
 +
  endmodule
 --- a/rtl/tce_pkg.sv
