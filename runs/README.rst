@@ -5,7 +5,7 @@ One row for each run that decided something. WNS and hold are the worst
 setup slack at the slow corner and the worst hold slack at the fast corner, in
 the ``func`` mode, from the flow's own timing (extracted parasitics from the
 routed stages on). TNS is the sum of negative setup slack over all endpoints,
-0 in every run, since none missed setup. Overflow is the global router's count of gcell edges over
+in ps unless the row says ns. Overflow is the global router's count of gcell edges over
 their derated capacity; none was over the real track count. Area is the
 standard-cell area without fill and taps. The SRAM macros have typical views
 only, so every slack on their paths is an estimate.
@@ -121,6 +121,35 @@ only, so every slack on their paths is an estimate.
                         PASS
 41  5f5d977 zm          sign-off,    +34.0     0       +8.9                     14,283     ``release.rst``
                         release,
+                        PASS
+42  3de76b2 overlap     final, empty +22.9     0       +8.7    175       0      15,347     ``fast.rst``
+                        build
+43  3de76b2 overlap     survey at    -85.1     -64.2   +8.7                                ``fast.rst``
+                        833 ps                 ns
+44  trial   1.1 RTL at  trial, final +12.1     0       +6.2    215       0      15,343     ``fast.rst``
+            833 ps                                                              (55.6%)
+45  trial   fast        fetch trials in record                                             ``fast.rst``
+                        (simulator)
+46  trial   fast        final,       -0.1      -0.1    +9.8    199       0      16,455     ``fast.rst``
+            (before     normal                                                  (59.6%)
+            fix 25)     effort
+47  trial   fast        sign-off,    +7.7      0       +9.9                                ``fast.rst``
+            (before     slack and
+            fix 25)     electrical
+48  529f30c fast        final,       -29.4     -0.23   +10.0   ..        ..     ..         ``fast.rst``
+                        normal       (global   ns
+                        effort,      route)
+                        stopped
+49  trial   fast        trial, high  +15.4     0       +10.0   248       ..     ..         ``fast.rst``
+                        effort,      (global
+                        global route route)
+50  315dcb7 fast        final, high  +12.4     0       +6.5    248       0      16,384     ``fast.rst``
+                        effort                                                  (59.3%)
+51  315dcb7 fast        sign-off,    none                                                  ``fast.rst``
+                        recorded,
+                        stopped
+52  41b91e6 fast        sign-off,    +19.1     0       +7.5                     16,386     ``fast.rst``
+                        recorded,
                         PASS
 === ======= =========== ============ ========= ======= ======= ========= ====== ========== ======================
 

@@ -217,3 +217,42 @@ hit to address, cycles           7         7
 spread fetch, bytes a cycle      ..        14.69
 reorder fetch, bytes a cycle     ..        13.77
 ================================ ========= =========
+
+Layout
+------
+
+Every layout of the grade was placed and routed from the 1.0 floorplan
+scripts and settings at 5 threads (``make final REV=fast``). Three netlists
+were laid out. The first two were synthesized at normal effort, the first
+before the fix of design review case 25 and the second with it. That fix
+changed a few lines of the fetch unit, yet the second netlist came out very differently
+in layout: its running stream offset (``u_expand.position`` into the expander
+window) was built slower, and the flow stopped it before detailed routing,
+because setup was missed by more than the 20 ps allowed there. The third was
+synthesized at high effort from the same RTL. A trial of it in its own folder
+(``build/trial_eff``, placement at 4 threads) reached the same figures up to
+global route, which decided the change.
+
+================================== =========== =========== ===========
+Figure (flow timing)               Normal,     Normal,     High effort
+                                   before fix  with fix    with fix
+================================== =========== =========== ===========
+synthesis estimate                 -136 ps     -198 ps     -82 ps
+cells after synthesis              85,770      86,160      84,104
+setup, placement (ideal clocks)    +25.9 ps    -10.2 ps    +16.2 ps
+setup after the tree, repaired     +6.5 ps     -37.6 ps    +0.1 ps
+setup after global route, repaired +3.7 ps     -29.4 ps    +15.4 ps
+global-route overflow (edges)      199         ..          248
+setup, routed                      -0.1 ps     stopped     +12.4 ps
+hold, routed (fast)                +9.8 ps     ..          +6.5 ps
+router markers                     0           ..          0
+cells, routed                      101,891     ..          100,777
+utilization, routed                59.6%       ..          59.3%
+SLVT share, routed                 9.4%        ..          9.4%
+================================== =========== =========== ===========
+
+Sign-off's slack check on the first layout (``signoff run --only
+slack,electrical``) read setup +7.7 ps and hold +9.9 ps, 7.8 ps better than
+the flow, as in 1.0 and 1.1. The third layout is the grade's: its routed
+ECO stage found nothing to repair, and its clock tree has 25.9 ps of skew at
+the slow corner.

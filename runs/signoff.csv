@@ -25,6 +25,32 @@ tce,setup_slack_ns,0.035895
 tce,synth_cells,74384
 tce,timed_endpoints,75362
 tce,wire_length_um,644367
+tce_fast,bench_compress_blocks_per_cycle,0.999
+tce_fast,bench_expand_blocks_per_cycle,0.9913
+tce_fast,bench_expand_bytes_per_block,21.0156
+tce_fast,bench_fetch_bytes_per_cycle,30.297
+tce_fast,bench_fp8_mixed_blocks_per_cycle,0.7871
+tce_fast,bench_hit_address_cycles,7
+tce_fast,bench_read_tags,32
+tce_fast,bench_reorder_fetch_bytes_per_cycle,12.5863
+tce_fast,bench_short_expand_blocks_per_cycle,0.4114
+tce_fast,bench_spread_fetch_bytes_per_cycle,14.9399
+tce_fast,cell_area_um2,16385.9
+tce_fast,core_area_um2,36996.8
+tce_fast,die_area_um2,38691.5
+tce_fast,die_aspect_ratio,1.29173
+tce_fast,excepted_endpoints,8
+tce_fast,exceptions,8
+tce_fast,expand_share_of_target,1.04347
+tce_fast,fetch_share_of_bound,0.946781
+tce_fast,hold_slack_ns,0.007453
+tce_fast,max_delays_ns,2.499
+tce_fast,period_ns,0.833
+tce_fast,power_mw,81.1886
+tce_fast,setup_slack_ns,0.019088
+tce_fast,synth_cells,84094
+tce_fast,timed_endpoints,96764
+tce_fast,wire_length_um,765347
 tce_overlap,bench_compress_blocks_per_cycle,0.999
 tce_overlap,bench_expand_blocks_per_cycle,0.9872
 tce_overlap,bench_expand_bytes_per_block,21.0156
