@@ -459,12 +459,12 @@ the runs of the grade (``runs/fast.rst``).
      - run ``test=latency``, hit-to-address figure (at most 8); run
        ``test=access``, the cache order and cache set checks with exact hit
        and miss counts, and the stale-line check
-     - closed: no register added on the hit path; hit to address 7 cycles, and the cache order, cache set and stale-line checks pass with exact counts (``runs/fast.rst``, Testbench)
+     - closed: no register added on the hit path; hit to address 7 cycles; the cache order and cache set checks pass with exact counts, and the stale-line check passes with its expand hitting (``runs/fast.rst``, Testbench)
 
    * - 25
      - Found in the reading of the grade's RTL, present since release 1.0. A
-       long expand (800 blocks or more) meets an index fault, a bad length
-       or an error response on an index beat. The flagged lengths that the
+       long expand (800 and 3,072 blocks in the tests) meets an index fault,
+       a bad length or an error response on an index beat. The flagged lengths that the
        generator pushes for the rest of the command are not counted as
        pushed, so the stream lead takes them for stream already read, and
        the lead limit holds back the stream reads of the good blocks before

@@ -484,6 +484,12 @@ Known limitations
   because a command is taken only when the previous one has issued its reads.
   Commands of 16 blocks run at 0.070 blocks a cycle in the base and 0.071 in
   the drop (sign-off). Release 1.1 removes the wait (see Releases).
+* In releases 1.0 and 1.1, a long expand whose index has a bad length or an
+  error response on an index beat can stop for good: the command never
+  completes and only a core reset clears it (design review case 25). Expands
+  of 800 and 3,072 blocks stopped in the tests, and expands of 250 and 400
+  blocks did not. Release 1.2 fixes it. A DMA driver on 1.0 or 1.1 should bound the time of
+  a long expand and reset the core when it is exceeded.
 * ``IRQ_STATUS`` can be set a cycle or two before the completion that sets it
   is transferred at the DMA pins.
 * The SRAMs have typical views only, so every timing figure on their paths is

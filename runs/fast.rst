@@ -256,3 +256,123 @@ slack,electrical``) read setup +7.7 ps and hold +9.9 ps, 7.8 ps better than
 the flow, as in 1.0 and 1.1. The third layout is the grade's: its routed
 ECO stage found nothing to repair, and its clock tree has 25.9 ps of skew at
 the slow corner.
+
+Sign-off
+--------
+
+``make signoff REVS=fast`` ran at commit 41b91e6 on the third layout of
+Layout: ``make checks`` and then a whole recorded sign-off at 8 cores, with
+no other sign-off on the machine (flow builds and a CI run shared it). It took 65 minutes, 62 of them in
+sign-off. A first attempt at 315dcb7 was stopped by hand once its power-up
+check had failed (runs table row 51): the new overflow assertion of the
+length FIFO fired in the two cycles before the first reset, when the
+four-state check still had the count unknown. The assertion now waits for
+known values (41b91e6), it still fires on a copy that over-reserves, and the
+synthesized netlist stayed the same by SHA-256, so the layout was kept.
+
+The project checks passed: power-up in four states, scan shift through all
+16 chains of the placed and the routed netlist, the routed layout against the
+floorplan rules and the base's macros, keep-out and pins (utilization 59.3%
+against the ceiling of 62%), the routed netlist proved equal to the RTL, the
+timing models against the flat block and the abstract against the layout.
+
+Sign-off gave SIGNOFF PASS, 29 passed with [frozen] against the 1.0 base,
+and its 26 figures were recorded in ``runs/signoff.csv``::
+
+    PASS  slack        48 of 48 items passed, 1153 s
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  mutants      2 of 2 items passed, 2234 s
+    figures: ... period_ns=0.833 setup_slack_ns=0.019088 hold_slack_ns=0.007453 ...
+      fetch_share_of_bound=0.94678 expand_share_of_target=1.0435 ...
+    SIGNOFF PASS tce_fast: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Sign-off notes that the grade's ``design.json`` still names the 1.0 flow
+constraints (``flow.sdc``), while the configuration's functional mode reads
+``constraints/fast_func.sdc``. The note changes no check, and the file was
+left as recorded.
+
+The 1.1 base against the grade, from sign-off's reports of the release 1.1
+run (``overlap.rst``) and of this run. Slacks are the worst over all modes
+and corners. Utilization, Vt shares, hold cells and overflow come from the
+flow and ``make checks``.
+
+============================== ================ ================
+Figure                         Base 1.1, 941 ps Grade, 833 ps
+============================== ================ ================
+setup slack, worst             +34.4 ps         +19.1 ps
+hold slack, worst              +8.8 ps          +7.5 ps
+TNS                            0                0
+hold delay cells (HB)          5,635            6,311
+cells after synthesis          82,758           84,094
+registers                      20,760           22,804
+standard-cell area, um2        15,348           16,386
+utilization, routed            55.6%            59.3%
+SLVT / LVT share, routed       3.9 / 10.4%      9.4 / 13.7%
+global-route overflow, edges   175              248
+power, workload (TT)           71.6 mW          81.2 mW
+IR drop VDD / VSS              0.92 / 0.89%     1.01 / 0.97%
+clock skew                     28.4 ps          25.7 ps
+fetch, bytes a cycle           30.66 (0.958)    30.30 (0.947)
+expand, blocks a cycle         0.9872 (1.039)   0.9913 (1.043)
+short expand, blocks a cycle   0.4616           0.4114
+hit to address, cycles         7                7
+lines / branches covered       99.65 / 99.38%   99.66 / 99.39%
+mutants, all / control         90 / 80%         97 / 85%
+============================== ================ ================
+
+Power by group in the grade: clock 10.8 mW, sequential 18.0, combinational
+7.0, macros 45.4 (the SRAM power of the grade's limits, scaled to 1.2 GHz),
+leakage 1.45 mW of the total. Power rose by 9.6 mW, most of it in the macros,
+whose power the specification scales with the clock (45.4 mW against 38.7 in
+the 1.0 base). The short-expand figure
+fell from 0.4616 to 0.4114 blocks a cycle, because the round trip is 240
+cycles instead of 213. In time it is 0.494 blocks a nanosecond, against 0.491
+in 1.1 and the goal of 0.425. The SLVT share is 9.4% of the 35% allowed.
+
+Worst paths at 833 ps
+~~~~~~~~~~~~~~~~~~~~~
+
+``make worst-paths REV=fast`` found the worst path of each kind again in the
+run's routed netlist, effective constraints and parasitics (2 threads), as for
+1.1. *Sign-off* is the slack of the same endpoint in the run's ``sta.tsv``,
+*script* that of the path the script found, in ps.
+
+===================== ======================================================== ========= ========
+Kind                  End                                                      Sign-off  Script
+===================== ======================================================== ========= ========
+reg to reg, SS        ``u_fetch.u_exp_ctrl.reserved[8]/D``                     +19.1     +18.4
+input to reg, SS      ``u_compress.u_axi.w_ptr[2]/D``                          +82.6     +76.6
+reg to output, SS     ``axi_wdata[68]``                                        +93.5     +63.1
+from SRAM, SS         ``u_fetch.u_hdr_cache.hit_vector[1]/D``                  +124.8    +181.1
+into SRAM, SS         ``u_fetch.u_rob.u_rob1.u_macro/ce_in``                   +78.9     +78.5
+clock-gate enable, SS ``u_fetch.u_exp_ctrl.g_entry[4].u_next_gate.u_icg/ENA``  +39.5     +38.8
+hold, FF              ``u_axil.aw_pin_address[4]/SI``                          +7.5      +7.4
+hold reg to reg, FF   ``u_fetch.u_len_fifo.g_bank[4].g_row[51].word[6]/SI``    +9.3      +9.3
+shift setup, SS       ``dma_xcmd_ready``                                       +4590.4   +4583.5
+===================== ======================================================== ========= ========
+
+The worst setup path ends at the length FIFO reservation of the index issue
+(``reserved``), one of the two control loops of the plan, with 19 ps to
+spare and no register added. The stream pick (``pick_placed``), the worst path
+of 1.1, is no longer the worst. Port paths by interface
+(``scripts/port_budgets.py``), worst setup at SS and hold at FF:
+
+================ ================ ================
+Interface        Inputs           Outputs
+================ ================ ================
+DMA (332 ps)     +91.4 / +12.0    +114.6 / +48.9
+AXI4 (416 ps)    +77.2 / +16.1    +93.5 / +56.2
+AXI4-Lite (752)  +662.1 / +8.7    +694.7 / +50.4
+scan in func     +125.7 / +7.5    +96.9 / +69.8
+================ ================ ================
+
+Mutants
+~~~~~~~
+
+Sign-off's mutant check caught 29 of 30 mutants and 17 of 20 control
+mutants (97 and 85%, against 85 and 70%). The survivors are 6, 96, 99 and 103,
+the same four as in the release 1.1 runs, in logic that the grade does not
+change, and each was reasoned unobservable at the pins there
+(``overlap.rst``, Mutants). The grade's own changes (the cut rule, the six
+install places, the length FIFO's wrapping rows and the count of flagged
+lengths) left no survivor among the mutants drawn.
