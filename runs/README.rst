@@ -205,3 +205,18 @@ was cut off with its build folder when the machine stopped. Row 39 rebuilt
 them again on a new empty folder with the same result, and rows 40 and 41 are
 ``make release REVS="base zm"`` there, each SIGNOFF PASS with nothing open
 and all 28 recorded figures matched.
+
+Rows 42 to 52 are release 1.2, the 1.2 GHz grade (``fast.rst``). Row 42
+rebuilt the 1.1 base from an empty build, equal by SHA-256 to its release,
+and row 43 timed that layout unchanged against the grade's constraints (TNS
+in ns). Rows 44 to 47 and 49 ran in trial folders or on patches that changed
+before they were committed: row 44 took the 1.1 RTL through the whole flow
+at 833 ps (4 threads), row 45 is the fetch trials in the simulator, row 46
+the grade before the fix of design review case 25 at normal synthesis effort,
+and row 47 sign-off's slack and electrical checks on it. Row 48 is the grade
+with the fix at normal effort, which the flow stopped before detailed routing
+(figures after repair at global route), and row 49 the same RTL at high
+effort up to global route. Row 50 is the grade's layout, and row 52 its
+recorded sign-off at 8 cores, after row 51 had been stopped by hand when its
+power-up check failed on the new assertion (``fast.rst``, Sign-off). The
+slack of rows 47 and 52 is sign-off's own, over every mode and corner.
