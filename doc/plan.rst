@@ -473,6 +473,11 @@ read fits (64 lengths, less than the 288 of ``INDEX_AHEAD`` and the FIFO's
 in which reads return. A command whose index side is not on the head
 always counts as behind.
 
+The lengths that the flagged-length generator pushes after an index fault
+count as pushed too. Before the grade they did not, so the stream lead took
+them for stream already read and held back the reads of the good blocks
+before the fault, and a long expand never completed (design review case 25).
+
 Vt plan
 ~~~~~~~
 
