@@ -18,7 +18,7 @@ Trial 1: the 1.1 layout at 833 ps
 ---------------------------------
 
 ``make final REV=overlap`` rebuilt the signed-off 1.1 base from an empty build
-(commit 3de76b2 with the grade's make changes, 5 threads). Its routed netlist
+(commit 3de76b2, 5 threads). Its routed netlist
 and abstract are equal by SHA-256 to the release 1.1 hand-off (``tce.v``
 cc2ae55d, ``tce.lef`` 4d4a2a59). ``make survey REV=fast
 SURVEY_FROM=build/overlap/11_final`` timed that layout, unchanged, with its
@@ -69,8 +69,9 @@ Trial 2: the 1.1 RTL placed and routed at 833 ps
 The same RTL was synthesized at 833 ps and taken through the whole flow in a
 trial folder (``make build/trial_fast11/11_final.odb REV=fast
 B=build/trial_fast11 SRC=build/trial_fast11/src/ FAST_PATCHES=``, 4 threads).
-Logic cells may use SLVT anywhere, as in 1.1, and the flops and the clock
-trees stay LVT.
+Logic cells may use SLVT anywhere, as in 1.1. Synthesis maps the flops to
+LVT cells, which repair may swap to their SLVT twins, and the clock trees are
+LVT.
 
 ================================= ============ ============ ============
 Figure (flow timing)              Synthesis    Placement    Routed
