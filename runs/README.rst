@@ -151,6 +151,13 @@ only, so every slack on their paths is an estimate.
 52  41b91e6 fast        sign-off,    +19.1     0       +7.5                     16,386     ``fast.rst``
                         recorded,
                         PASS
+53  41b91e6 base, fast  final, empty +28.2 /   0       +6.3 /  140 /     0      13,291 /   ``fast.rst``
+                        build        +12.4             +6.5    248              16,384
+54  315dcb7 four        final, empty as release                                            ``fast.rst``
+            earlier     build        1.0 and 1.1
+55  117665e fast        sign-off,    +19.1     0       +7.5                     16,386     ``fast.rst``
+                        release 1.2,
+                        PASS
 === ======= =========== ============ ========= ======= ======= ========= ====== ========== ======================
 
 Rows 5 and 6 rebuild rows 2 and 3 from the stitching stage on, after the fixes
@@ -220,3 +227,10 @@ effort up to global route. Row 50 is the grade's layout, and row 52 its
 recorded sign-off at 8 cores, after row 51 had been stopped by hand when its
 power-up check failed on the new assertion (``fast.rst``, Sign-off). The
 slack of rows 47 and 52 is sign-off's own, over every mode and corner.
+
+Rows 53 to 55 are release 1.2. Row 53 rebuilt the 1.0 base and the grade from
+an empty build in a clean checkout, the grade's routed netlist and abstract
+equal by SHA-256 to row 50's, and row 54 the four earlier revisions in
+another, with routed netlists equal to releases 1.0 and 1.1. Row 55 is the
+grade's release run in row 53's checkout after it moved to 117665e, SIGNOFF
+PASS with nothing open and all 28 recorded figures matched.

@@ -377,3 +377,52 @@ change, and each was reasoned unobservable at the pins there
 (``overlap.rst``, Mutants). The grade's own changes (the cut rule, the six
 install places, the length FIFO's wrapping rows and the count of flagged
 lengths) left no survivor among the mutants drawn.
+
+Release 1.2
+-----------
+
+Release 1.2 is commit 117665e, the tree of the recorded run with its record.
+Two clean checkouts, each with an empty build folder of its own, served its
+release runs:
+
+* A clone of 41b91e6 rebuilt the 1.0 base and the grade with ``make final``
+  (15 minutes). The grade's routed netlist and abstract equal those of the
+  recorded run by SHA-256 (``tce.v`` 40949772, ``tce.lef`` ec539253), and the
+  base's equal release 1.0's.
+* A clone of 315dcb7 rebuilt the four earlier revisions. Their routed
+  netlists equal those of releases 1.0 and 1.1 by SHA-256 (bcc9cc88, 92bba75e,
+  cc2ae55d, f23bb8a7).
+
+Both moved to 117665e, which adds only the record and documents, and every
+stage stamp stayed valid. The release runs then ran one at a time.
+
+``make release REVS=fast`` ran the project checks, ``signoff run --release
+-j 8`` on ``signoff/tce_fast.toml`` and ``make handoff``, in 50 minutes::
+
+    PASS  record       28 of 28 items passed, 0 s
+    SIGNOFF PASS tce_fast: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Nothing was open (``release`` true, ``not_run`` empty), and every figure
+equals the recorded run's. ``make handoff`` collected and checked the grade's
+views in ``build/handoff/fast``, and the manifest names 117665e with a clean
+tree:
+
+====================== =========== ================ ===================================================
+File                   Bytes       SHA-256 (start)  Source
+====================== =========== ================ ===================================================
+``tce.gds``            180,347,898 5eec22fb40cad257 ``11_final.gds``
+``tce.lef``            3,599,117   ec5392539a3d282a ``11_final.lef``
+``tce.v``              21,670,118  40949772994cc553 ``11_final.v``
+``tce_slow.lib``       4,198,313   0562650ea0208dfa ``11_final_slow.lib``
+``tce_fast.lib``       4,222,093   03b76293b7ffcf23 ``11_final_fast.lib``
+``tce_slow.spef``      137,281,122 0b46a0a3f653def3 ``11_final_slow.spef`` (``tce_fast.spef`` the same)
+``tce_func_slow.sdc``  5,881       9ded6602566a8e42 ``constraints/fast_func.sdc``
+``tce_func_fast.sdc``  5,881       2ae35f578b9bd47b ``constraints/fast_func.sdc``
+``tce_shift_slow.sdc`` 4,998       9d9f706b4889963b ``constraints/shift.sdc``
+``tce_shift_fast.sdc`` 4,998       5148e3c845b0cfd2 ``constraints/shift.sdc``
+====================== =========== ================ ===================================================
+
+The functional SDC files carry the 833 ps and 1666 ps clocks and the grade's
+port budgets against the clock at the pin. Read on the routed netlist, the
+hand-off SDC gave the flow's setup slack at the slow corner (+12.4 ps) and
+2.6 ps more hold slack at the fast corner (+9.1 against +6.5 ps).
