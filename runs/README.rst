@@ -153,9 +153,28 @@ only, so every slack on their paths is an estimate.
                         PASS
 53  41b91e6 base, fast  final, empty +28.2 /   0       +6.3 /  140 /     0      13,291 /   ``fast.rst``
                         build        +12.4             +6.5    248              16,384
-54  315dcb7 four        final, empty as release                                            ``fast.rst``
-            earlier     build        1.0 and 1.1
+54  315dcb7 four        final, empty equal to                                              ``fast.rst``
+            earlier     build        1.0, 1.1
 55  117665e fast        sign-off,    +19.1     0       +7.5                     16,386     ``fast.rst``
+                        release 1.2,
+                        PASS
+56  117665e four        sign-off,    none                                                  ``fast.rst``
+            earlier     release,
+                        no verdict
+                        (machine
+                        stopped)
+57  117665e four        final, empty equal to                                              ``fast.rst``
+            earlier     build        1.0, 1.1
+58  117665e overlap     sign-off,    +34.4     0       +8.8                     15,348     ``fast.rst``
+                        release 1.2,
+                        PASS
+59  117665e base        sign-off,    +35.9     0       +6.6                     13,292     ``fast.rst``
+                        release 1.2,
+                        PASS
+60  117665e zm_overlap  sign-off,    +45.1     0       +4.9                     16,238     ``fast.rst``
+                        release 1.2,
+                        PASS
+61  117665e zm          sign-off,    +34.0     0       +8.9                     14,283     ``fast.rst``
                         release 1.2,
                         PASS
 === ======= =========== ============ ========= ======= ======= ========= ====== ========== ======================
@@ -234,3 +253,9 @@ equal by SHA-256 to row 50's, and row 54 the four earlier revisions in
 another, with routed netlists equal to releases 1.0 and 1.1. Row 55 is the
 grade's release run in row 53's checkout after it moved to 117665e, SIGNOFF
 PASS with nothing open and all 28 recorded figures matched.
+Row 56 is the release runs of the four earlier configurations in row 54's
+checkout after it moved to 117665e, stopped with the machine before any
+verdict. Row 57 rebuilt the four in a clean checkout of 117665e with an
+empty build, with routed netlists equal to releases 1.0 and 1.1, and rows 58
+to 61 are their release runs there, one at a time, each SIGNOFF PASS with
+nothing open and all 28 recorded figures matched.

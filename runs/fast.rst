@@ -394,7 +394,8 @@ release runs:
   cc2ae55d, f23bb8a7).
 
 Both moved to 117665e, which adds only the record and documents, and every
-stage stamp stayed valid. The release runs then ran one at a time.
+stage stamp stayed valid. The grade's release run ran in the first; those of
+the four earlier configurations are in the next section.
 
 ``make release REVS=fast`` ran the project checks, ``signoff run --release
 -j 8`` on ``signoff/tce_fast.toml`` and ``make handoff``, in 50 minutes::
@@ -426,3 +427,50 @@ The functional SDC files carry the 833 ps and 1666 ps clocks and the grade's
 port budgets against the clock at the pin. Read on the routed netlist, the
 hand-off SDC gave the flow's setup slack at the slow corner (+12.4 ps) and
 2.6 ps more hold slack at the fast corner (+9.1 against +6.5 ps).
+
+Release runs of the four earlier configurations
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release runs of the four earlier configurations in the clone of 315dcb7
+(after its move to 117665e) were stopped with the machine before any of them
+gave a verdict, and that build folder was lost with it. They were run again
+in a third clean checkout, of 117665e itself, with an empty build folder of
+its own:
+
+* ``make final`` at 5 threads rebuilt the four revisions, three side by side
+  and then the fourth, about 10 minutes each. Their routed netlists equal
+  those of releases 1.0 and 1.1 by SHA-256 (base bcc9cc88, zero-mask
+  92bba75e, base with overlap cc2ae55d, drop with overlap f23bb8a7).
+* ``make release REVS=REV SIGNOFF_CORES=12`` then ran for each in turn, one
+  whole sign-off at a time with nothing else on the machine: the project
+  checks, ``signoff run --release -j 12`` and ``make handoff``.
+
+======================== ============================ ======= ========= ===========
+Configuration            Verdict                      Open    Record    ``make
+                                                                        release``
+======================== ============================ ======= ========= ===========
+``tce_overlap.toml``     SIGNOFF PASS, 30 passed      nothing 28 of 28  25 min
+``tce.toml``             SIGNOFF PASS, 29 passed      nothing 28 of 28  21 min
+``tce_zm_overlap.toml``  SIGNOFF PASS, 30 passed      nothing 28 of 28  27 min
+``tce_zm.toml``          SIGNOFF PASS, 30 passed      nothing 28 of 28  21 min
+======================== ============================ ======= ========= ===========
+
+"Open nothing" is the report's ``release`` true with ``not_run`` empty.
+"Record" is sign-off's comparison of the main figures with
+``runs/signoff.csv``. Each ``make handoff`` collected and checked that
+revision's views in ``build/handoff/REV``, and each manifest names 117665e
+with a clean tree. With the grade's release run (above), all five
+configurations pass from the one tree of release 1.2. The verdict lines::
+
+    SIGNOFF PASS tce_overlap: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS tce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS tce_zm_overlap: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS tce_zm: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Sign-off's notes on closing (``signoff help closing``) were corrected after the command's version 1.2: a block's
+timing view for each corner is to be written in a session of its own, since
+with several corners loaded the fast view gets the slow delays. The flow
+already writes each view in its own session with one corner's libraries
+(``flow/views.tcl``). In the rebuilt base, the first clock-to-output arc of
+the fast view reads 205 to 316 ps over its load index against 362 to 602 ps
+in the slow view.
