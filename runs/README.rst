@@ -177,6 +177,10 @@ only, so every slack on their paths is an estimate.
 61  117665e zm          sign-off,    +34.0     0       +8.9                     14,283     ``fast.rst``
                         release 1.2,
                         PASS
+62  117665e fast        final        +12.4     0       +6.5    248       0      16,384     ``fast.rst``
+63  117665e fast        sign-off,    +19.1     0       +7.5                     16,386     ``fast.rst``
+                        release 1.2,
+                        PASS
 === ======= =========== ============ ========= ======= ======= ========= ====== ========== ======================
 
 Rows 5 and 6 rebuild rows 2 and 3 from the stitching stage on, after the fixes
@@ -258,4 +262,7 @@ checkout after it moved to 117665e, stopped with the machine before any
 verdict. Row 57 rebuilt the four in a clean checkout of 117665e with an
 empty build, with routed netlists equal to releases 1.0 and 1.1, and rows 58
 to 61 are their release runs there, one at a time, each SIGNOFF PASS with
+nothing open and all 28 recorded figures matched. Row 62 built the grade in
+the same checkout after them, its routed netlist and abstract equal by
+SHA-256 to row 50's, and row 63 is its release run there, SIGNOFF PASS with
 nothing open and all 28 recorded figures matched.

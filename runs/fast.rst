@@ -444,6 +444,10 @@ its own:
 * ``make release REVS=REV SIGNOFF_CORES=12`` then ran for each in turn, one
   whole sign-off at a time with nothing else on the machine: the project
   checks, ``signoff run --release -j 12`` and ``make handoff``.
+* After them, ``make final REV=fast`` at 5 threads built the grade in the
+  same checkout (4 minutes), with routed netlist and abstract equal by
+  SHA-256 to those of the recorded run (``tce.v`` 40949772, ``tce.lef``
+  ec539253), and its release run followed, as the last row below.
 
 ======================== ============================ ======= ========= ===========
 Configuration            Verdict                      Open    Record    ``make
@@ -453,19 +457,22 @@ Configuration            Verdict                      Open    Record    ``make
 ``tce.toml``             SIGNOFF PASS, 29 passed      nothing 28 of 28  21 min
 ``tce_zm_overlap.toml``  SIGNOFF PASS, 30 passed      nothing 28 of 28  27 min
 ``tce_zm.toml``          SIGNOFF PASS, 30 passed      nothing 28 of 28  21 min
+``tce_fast.toml``        SIGNOFF PASS, 30 passed      nothing 28 of 28  34 min
 ======================== ============================ ======= ========= ===========
 
 "Open nothing" is the report's ``release`` true with ``not_run`` empty.
 "Record" is sign-off's comparison of the main figures with
 ``runs/signoff.csv``. Each ``make handoff`` collected and checked that
 revision's views in ``build/handoff/REV``, and each manifest names 117665e
-with a clean tree. With the grade's release run (above), all five
-configurations pass from the one tree of release 1.2. The verdict lines::
+with a clean tree. All five configurations thus pass from one checkout of
+the tree of release 1.2, the grade a second time after its release run
+above. The verdict lines::
 
     SIGNOFF PASS tce_overlap: 30 passed; not applicable: antenna, rebuilt, levels, faults
     SIGNOFF PASS tce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS tce_zm_overlap: 30 passed; not applicable: antenna, rebuilt, levels, faults
     SIGNOFF PASS tce_zm: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS tce_fast: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 Sign-off's notes on closing (``signoff help closing``) were corrected after the command's version 1.2: a block's
 timing view for each corner is to be written in a session of its own, since
