@@ -1,4 +1,5 @@
-read_db $::env(REV_DIR)/5_stitch.odb
+# The spares revision legalizes the database of its spare-cell stage, every other one the stitched one.
+read_db $::env(REV_DIR)/[expr {[info exists ::env(PLACE_START)] ? $::env(PLACE_START) : "5_stitch"}].odb
 source $::env(FLOW_DIR)/load.tcl
 read_constraints $::env(FUNC_SDC) $::env(REV_DIR)/6_place.sdc.log
 set_dont_use $::env(DONT_USE_CELLS)

@@ -33,7 +33,7 @@ $(B)/5_stitch.odb: $(B)/4_gplace.odb FORCE
 	  $(PNR_RUN) flow/5_stitch.tcl > $(LOGS)/5_stitch.log 2>&1)
 
 # DETAILED PLACEMENT
-$(B)/6_place.odb: $(B)/5_stitch.odb FORCE
+$(B)/6_place.odb: $(B)/$(PLACE_START).odb FORCE
 	$(call stage,$@,$< $(FLOW_COMMON) flow/6_place.tcl $(FUNC_SDC),$(FLOW_SETTINGS),\
 	  $(PNR_RUN) flow/6_place.tcl > $(LOGS)/6_place.log 2>&1)
 
@@ -42,7 +42,8 @@ $(B)/6_place.def $(B)/6_place.v: $(B)/6_place.odb ;
 
 # FLOORPLAN CHECK
 check-layout: $(PLACED).def
-	python3 scripts/check_floorplan.py $(PLACED).def $(if $(filter zm,$(REV)),--reference build/base/6_place.def)
+	python3 scripts/check_floorplan.py $(PLACED).def $(if $(filter zm,$(REV)),--reference build/base/6_place.def) \
+	  $(if $(SPARE_PITCH_UM),--spares)
 
 # GLOBAL ROUTE ESTIMATE
 congestion: $(PLACED).odb

@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
 import argparse
+import math
+import os
 import re
 import sys
 from collections import defaultdict
@@ -138,7 +140,8 @@ def via_rects(tokens):
 
 
 def read_def(path, widths):
-    design = {"components": {}, "pins": {}, "shapes": [], "nets": {}, "vias": {}, "net_layers": set()}
+    design = {"components": {}, "pins": {}, "shapes": [], "nets": {}, "vias": {}, "net_layers": set(),
+              "rows": [], "blockages": []}
     section = None
     with open(path) as text:
         lines = iter(text)
@@ -151,7 +154,10 @@ def read_def(path, widths):
             elif words[0] == "DIEAREA":
                 values = [int(value) for value in words if re.fullmatch(r"-?\d+", value)]
                 design["die"] = tuple(values[:4])
-            elif words[0] in ("VIAS", "COMPONENTS", "PINS", "SPECIALNETS", "NETS") and len(words) == 3:
+            elif words[0] == "ROW" and words[6:11:2] == ["DO", "BY", "STEP"]:
+                count_x, count_y, step_x, step_y = (int(words[index]) for index in (7, 9, 11, 12))
+                design["rows"].append((int(words[3]), int(words[4]), count_x, count_y, step_x, step_y))
+            elif words[0] in ("VIAS", "COMPONENTS", "PINS", "BLOCKAGES", "SPECIALNETS", "NETS") and len(words) == 3:
                 section = words[0]
                 body = []
                 for inner in lines:
@@ -176,6 +182,11 @@ def read_section(design, section, body, widths):
                 index = placed[0]
                 place = (int(tokens[index + 2]), int(tokens[index + 3]), tokens[index + 5])
             design["components"][name] = {"master": tokens[2], "place": place}
+        elif section == "BLOCKAGES":
+            if name == "PLACEMENT":
+                for index, token in enumerate(tokens):
+                    if token == "RECT":
+                        design["blockages"].append(tuple(int(tokens[index + k]) for k in (2, 3, 6, 7)))
         elif section == "PINS":
             pin = {"use": "SIGNAL", "direction": "INPUT", "ports": []}
             layer = None
@@ -454,10 +465,221 @@ def check_reference(check, design, reference, masters):
         check.expect(design["pins"].get(name, {}).get("ports") == pin["ports"], f"pin {name} differs from the reference")
 
 
+# SPARE CELLS
+SPARE_SETTINGS = ("SPARE_PITCH_UM", "SPARE_BOX_UM", "SPARE_RASTER_UM", "SPARE_PREFIX", "SPARE_VT", "SPARE_CELLS")
+
+
+def tcl_round(value):
+    # Halves are rounded away from zero as the spare-cell stage does, not to even as Python does.
+    fraction, whole = math.modf(abs(value))
+    return int(math.copysign(whole + (fraction >= 0.5), value))
+
+
+def spare_settings(check):
+    missing = [name for name in SPARE_SETTINGS if not os.environ.get(name, "").strip()]
+    if not check.expect(not missing, f"spare check impossible: {', '.join(missing)} not set"):
+        return None
+    spares = {name: os.environ[name].strip() for name in SPARE_SETTINGS}
+    spares["kinds"] = {}
+    for pair in spares["SPARE_CELLS"].split():
+        kind, _, cell = pair.partition(":")
+        if not check.expect(kind and cell, f"spare check impossible: SPARE_CELLS entry {pair} is not NAME:CELL"):
+            return None
+        spares["kinds"][kind] = f"{cell}_ASAP7_75t_{spares['SPARE_VT']}"
+    return spares
+
+
+def spare_instances(design, prefix):
+    pattern = re.compile(re.escape(prefix) + r"_(x(\d+)y(\d+))_([A-Za-z0-9]+)")
+    found = {}
+    odd = []
+    for name, component in design["components"].items():
+        if not name.startswith(prefix + "_"):
+            continue
+        match = pattern.fullmatch(name)
+        if match and component["place"]:
+            found[name] = (match.group(1), int(match.group(2)), int(match.group(3)), match.group(4))
+        else:
+            odd.append(name)
+    return found, odd
+
+
+def pin_nets(design):
+    return {(instance, pin): net for net, connections in design["nets"].items() for instance, pin in connections}
+
+
+def spare_use(design, masters, found, pin_net):
+    uses = {}
+    for name, (_, _, _, kind) in found.items():
+        cluster = name[:-len(kind) - 1]
+        master = design["components"][name]["master"]
+        tie = f"{cluster}_tie_{'hi' if master.startswith(('NAND2', 'AO22')) else 'lo'}"
+        uses[name] = None
+        for pin, direction in masters[master]["pins"].items():
+            net = pin_net.get((name, pin))
+            if direction == "OUTPUT" and kind in ("lo", "hi"):
+                # A tie cell always drives its own tie net. It counts as used once that net leaves the cluster.
+                own = f"{cluster}_tie_{kind}"
+                outside = [instance for instance, _ in design["nets"].get(own, [])
+                           if not instance.startswith(cluster + "_")]
+                if net != own or outside:
+                    uses[name] = f"{pin} on {net}" if net != own else f"{own} reaches {outside[0]}"
+            elif direction == "OUTPUT" and net:
+                uses[name] = f"{pin} on {net}"
+            elif direction == "INPUT" and pin != "CLK" and net != tie:
+                uses[name] = f"{pin} on {net or 'no net'}"
+    return uses
+
+
+def spare_grid(design, masters, values, spares):
+    dbu = design["dbu"]
+    site = [round(value * dbu) for value in floorplan.site_size(values)]
+    rows = [(x, y, x + (count_x - 1) * step_x + site[0], y + (count_y - 1) * step_y + site[1])
+            for x, y, count_x, count_y, step_x, step_y in design["rows"]]
+    core = (min(row[0] for row in rows), min(row[1] for row in rows),
+            max(row[2] for row in rows), max(row[3] for row in rows))
+
+    # Steps and raster
+    pitch = float(spares["SPARE_PITCH_UM"]) * dbu
+    columns = max(1, tcl_round((core[2] - core[0]) / pitch))
+    lines = max(1, tcl_round((core[3] - core[1]) / pitch))
+    step_x = (core[2] - core[0]) / columns
+    step_y = (core[3] - core[1]) / lines
+    half = tcl_round(float(spares["SPARE_BOX_UM"]) * dbu / 2)
+    raster = tcl_round(float(spares["SPARE_RASTER_UM"]) * dbu)
+
+    # Macro halos and placement blockages
+    halo = tcl_round(float(values["FP_MACRO_HALO_UM"]) * dbu)
+    blocked = list(design["blockages"])
+    for component in design["components"].values():
+        if masters[component["master"]]["class"].startswith("BLOCK"):
+            box = component_box(component, masters, dbu)
+            blocked.append((box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo))
+
+    # Cluster points, nearest to the grid cell centre first
+    span_x = int(step_x / 2 / raster)
+    span_y = int(step_y / 2 / raster)
+    offsets = sorted(((i, j) for i in range(-span_x, span_x + 1) for j in range(-span_y, span_y + 1)),
+                     key=lambda offset: (offset[0] ** 2 + offset[1] ** 2, offset[1], offset[0]))
+    points = {}
+    for row in range(lines):
+        for column in range(columns):
+            centre_x = core[0] + (column + 0.5) * step_x
+            centre_y = core[1] + (row + 0.5) * step_y
+            for i, j in offsets:
+                x = tcl_round(centre_x + i * raster)
+                y = tcl_round(centre_y + j * raster)
+                box = (x - half, y - half, x + half, y + half)
+                inside = core[0] <= box[0] and box[2] <= core[2] and core[1] <= box[1] and box[3] <= core[3]
+                if inside and not any(overlaps(box, other) for other in blocked):
+                    points[(column, row)] = (x, y)
+                    break
+    return {"core": core, "size": (columns, lines), "step": (step_x, step_y), "blocked": blocked, "points": points}
+
+
+def spare_reach(grid, centres, dbu):
+    core = grid["core"]
+    farthest = (0, None)
+    for x in range(core[0], core[2] + 1, dbu):
+        blocked = [box for box in grid["blocked"] if box[0] < x < box[2]]
+        for y in range(core[1], core[3] + 1, dbu):
+            if any(box[1] < y < box[3] for box in blocked):
+                continue
+            distance = min(((x - cx) ** 2 + (y - cy) ** 2 for cx, cy in centres), default=math.inf)
+            if distance > farthest[0]:
+                farthest = (distance, (x, y))
+    return math.sqrt(farthest[0]) / dbu, farthest[1]
+
+
+def check_spares(check, design, masters, values, cell_area, free):
+    spares = spare_settings(check)
+    if spares is None:
+        return []
+    if not check.expect(design["rows"], "spare check impossible: the DEF has no rows"):
+        return []
+    components = design["components"]
+    dbu = design["dbu"]
+    grid = spare_grid(design, masters, values, spares)
+    found, odd = spare_instances(design, spares["SPARE_PREFIX"])
+    for name in odd:
+        check.expect(False, f"spare {name} is unplaced or not named {spares['SPARE_PREFIX']}_xCCyRR_KIND")
+
+    # Clusters against the grid
+    clusters = defaultdict(dict)
+    for name, (_, column, row, kind) in found.items():
+        clusters[(column, row)][kind] = name
+    for column, row in sorted(set(grid["points"]) - set(clusters)):
+        check.expect(False, f"spare cluster x{column:02d}y{row:02d} missing")
+    for column, row in sorted(set(clusters) - set(grid["points"])):
+        check.expect(False, f"spare cluster x{column:02d}y{row:02d} is not on the grid")
+
+    # Places
+    # A cluster's point may lie at the edge of its grid cell, so its cells are held to the cluster
+    # box around the point, grown by a box again for legalization.
+    spread = round(float(spares["SPARE_BOX_UM"]) * dbu)
+    centres = defaultdict(list)
+    for name, (label, column, row, _) in found.items():
+        box = component_box(components[name], masters, dbu)
+        centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+        centres[label].append(centre)
+        point = grid["points"].get((column, row))
+        if point:
+            check.expect(abs(centre[0] - point[0]) <= spread and abs(centre[1] - point[1]) <= spread,
+                         f"spare {name} lies over {spares['SPARE_BOX_UM']} um from its cluster point")
+        check.expect(not any(overlaps(box, other) for other in grid["blocked"]),
+                     f"spare {name} in a macro halo or placement blockage")
+
+    # Kinds and masters
+    pin_net = pin_nets(design)
+    for (column, row), cells in sorted(clusters.items()):
+        for kind, master in spares["kinds"].items():
+            name = cells.get(kind)
+            if check.expect(name, f"spare cluster x{column:02d}y{row:02d} has no {kind}"):
+                # The flop is left free for the clock tree builder, so repair may change its threshold.
+                same = components[name]["master"] == master
+                if "CLK" in masters[master]["pins"]:
+                    same = components[name]["master"].rsplit("_", 1)[0] == master.rsplit("_", 1)[0]
+                check.expect(same, f"spare {name} is {components[name]['master']}, not {master}")
+                if "CLK" in masters[components[name]["master"]]["pins"]:
+                    check.expect(pin_net.get((name, "CLK")), f"spare flop {name} has no clock net")
+        for kind in sorted(cells.keys() - spares["kinds"].keys()):
+            check.expect(False, f"spare {cells[kind]} is of no kind in SPARE_CELLS")
+
+    # Reach
+    means = [(sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+             for points in centres.values()]
+    reach, point = spare_reach(grid, means, dbu)
+    limit = os.environ.get("SPARE_REACH_UM", "").strip()
+    if check.expect(limit, "SPARE_REACH_UM not set, so the spare reach is unchecked"):
+        check.expect(reach <= float(limit), f"spare reach {reach:.2f} um over {limit} um")
+
+    # Use
+    uses = spare_use(design, masters, found, pin_net)
+    used = sorted(name for name, use in uses.items() if use)
+    if free:
+        for name in used:
+            check.expect(False, f"spare {name} is used ({uses[name]})")
+
+    # Report
+    cells = [masters[components[name]["master"]] for name in found]
+    spare_area = sum(master["size"][0] * master["size"][1] for master in cells if master["class"] == "CORE")
+    columns, lines = grid["size"]
+    where = f" at ({point[0] / dbu:.1f}, {point[1] / dbu:.1f}) um" if point else ""
+    return [
+        f"spare grid {columns} x {lines} (steps {grid['step'][0] / dbu:.3f} x {grid['step'][1] / dbu:.3f} um): "
+        f"{len(clusters)} clusters, {len(grid['points'])} expected",
+        f"spare cells {len(found)}, {len(used)} used: {spare_area:.0f} um2 without the tie cells, "
+        f"{spare_area / cell_area:.1%} of the cell area",
+        f"spare reach {reach:.2f} um{where}, limit {limit or 'not set'}",
+    ]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
     parser.add_argument("--reference", help="DEF of the other revision, whose macros and pins must match")
+    parser.add_argument("--spares", action="store_true", help="check the spare-cell grid set by the SPARE_* variables")
+    parser.add_argument("--spares-free", action="store_true", help="as --spares, and every spare must still be unused")
     args = parser.parse_args()
 
     values = floorplan.settings()
@@ -509,6 +731,10 @@ def main():
     if args.reference:
         check_reference(check, design, read_def(args.reference, widths), masters)
 
+    spare_lines = []
+    if args.spares or args.spares_free:
+        spare_lines = check_spares(check, design, masters, values, cell_area, args.spares_free)
+
     # ROUTING LAYERS
     check.expect(design["net_layers"] <= SIGNAL_LAYERS,
                  f"signal wires on {sorted(design['net_layers'] - SIGNAL_LAYERS)}")
@@ -522,6 +748,8 @@ def main():
                                            for flavour, count in flavours.items()))
     print("pins " + ", ".join(f"{edge} {count}" for edge, count in sorted(pin_counts.items())))
     print(f"chains {len(lengths)}: " + ", ".join(f"{index}:{root}:{length}" for index, root, length in lengths))
+    for line in spare_lines:
+        print(line)
     for failure in check.failures[:40]:
         print(f"FAIL {failure}")
     if len(check.failures) > 40:
