@@ -42,7 +42,7 @@ PICTURE_PIXELS = 700
 BACK_COMMON := flow/config.mk flow/corners.tcl flow/modes.tcl flow/timing.tcl $(FUNC_SDC) $(SHIFT_SDC)
 back_settings = $(foreach name,$(sort $(filter $(1),$(.VARIABLES))),$(name)=$($(name)))
 FINAL := $(B)/11_final
-VIEWS := $(FINAL).gds $(FINAL)_slow.lib $(FINAL)_fast.lib $(FINAL).png
+VIEWS := $(FINAL).gds $(FINAL)_slow.lib $(FINAL)_fast.lib $(FINAL).png $(VIEW_EXTRA)
 
 .PHONY: cts route final
 
@@ -71,11 +71,14 @@ $(B)/10_eco.odb: $(B)/9_drt.odb FORCE
 	  $(PNR_RUN) flow/eco.tcl > $(LOGS)/10_eco.log 2>&1)
 
 # FILL, NETLIST, PARASITICS AND ABSTRACT
+# The metal-only ECO writes these views its own way (flow/metal_fix.mk).
+ifneq ($(REV),metal_fix)
 $(FINAL).odb: $(B)/10_eco.odb FORCE
 	$(call stage,$@,$< $(BACK_COMMON) flow/finish.tcl,$(call back_settings,FILL_%),\
 	  $(PNR_RUN) flow/finish.tcl > $(LOGS)/11_final.log 2>&1)
 
 $(FINAL).def $(FINAL).v $(FINAL)_slow.spef $(FINAL)_fast.spef $(FINAL).lef: $(FINAL).odb ;
+endif
 
 # GDS
 $(FINAL).gds: $(FINAL).def FORCE
@@ -104,7 +107,7 @@ HANDOFF_SDC_func := $(FUNC_SDC)
 HANDOFF_SDC_shift := $(SHIFT_SDC)
 HANDOFF_FILES := $(TOP).gds:$(FINAL).gds $(TOP).lef:$(FINAL).lef $(TOP).v:$(FINAL).v \
   $(TOP)_slow.lib:$(FINAL)_slow.lib $(TOP)_fast.lib:$(FINAL)_fast.lib \
-  $(TOP)_slow.spef:$(FINAL)_slow.spef $(TOP)_fast.spef:$(FINAL)_fast.spef
+  $(TOP)_slow.spef:$(FINAL)_slow.spef $(TOP)_fast.spef:$(FINAL)_fast.spef $(HANDOFF_EXTRA)
 
 .PHONY: handoff handoff-views check-handoff-sdc
 
