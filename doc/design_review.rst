@@ -3,8 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before design work, and a
 second set of cases was raised against it later. The overlapped expand
-commands of release 1.1 and the 1.2 GHz grade of release 1.2 had reviews of
-their own. Each row gives the failing
+commands of release 1.1, the 1.2 GHz grade of release 1.2 and the spare cells
+and metal fix of release 1.3 had reviews of their own. Each row gives the failing
 case, its severity, the fix in the plan or the interface note, and the test or
 run that covers it. In the first two tables the state column gives the result
 of that run on the frozen RTL of release 1.0 (commit 2327ac7) with the
@@ -474,14 +474,20 @@ the runs of the grade (``runs/fast.rst``).
        release 1.0.
      - high
      - The generator's lengths count as pushed (``tce_rd_sort``), so the
-       lead counts only lengths whose stream bytes are read. Releases 1.0
-       and 1.1 stay as released, and the fault is listed in their notes.
+       lead counts only lengths whose stream bytes are read. Release 1.3
+       makes the same fix in ``metal_fix``, as a metal-only ECO on the base
+       layers of ``spares``. Releases 1.0 and 1.1, the zero-mask drops among
+       them, stay as released and keep the fault, which is listed in their
+       notes.
      - run ``test=errors``, its case ``test=index_faults``: expands of 3,072
        and 800 blocks with a bad entry at block 100 or 700, an error response
        on an index beat, and mixed widths, in both read ID modes, under a
-       completion bound
+       completion bound; in release 1.3 the same case on ``metal_fix`` and
+       the sign-off of ``metal_fix``
      - closed in release 1.2: the case passes; before the fix it hung in
-       all ten cases (41 to 643 blocks delivered). Open in 1.0 and 1.1
+       all ten cases (41 to 643 blocks delivered). Closed in release 1.3
+       in ``metal_fix``: the case passes there in its sign-off and hangs on
+       the ``spares`` RTL. Open in 1.0, 1.1, the drops and ``spares``
 
 The same reading found two smaller points. The length-room case used blocks
 of one width, so an overwritten length changed no data and only the
@@ -489,3 +495,91 @@ assertion would have caught it; its blocks now have mixed lengths, and a
 copy of the RTL that over-reserves then fails on data. A term of the cut
 rule that ``whole_fits`` already implies was dropped.
 
+Review of release 1.3
+---------------------
+
+The plan of release 1.3 (spare cells in the production revision and a
+metal-only fix of case 25) was read against the requirements, the 1.1 RTL,
+the fix of the 1.2 grade with its records, and the sign-off command's notes
+on [frozen], equivalence and ECOs, by a reviewer with no part in it. The
+reviewer ran nothing, so the figures in the cases are arithmetic from the
+records. The cases are numbered R9 to R12, and the plan carries their fixes.
+The runs named in the states are in ``runs/metal_fix.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 27 18 10
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - R9
+     - The grade's fix makes ``push_count`` the input of the 11-bit
+       ``pushed_total`` add and puts ``b_go`` on its clear. ``push_count`` is
+       chosen by ``b_go``, with about +34 ps at 941 ps in 1.1. An ECO adds
+       fan-out, an LVT spare and 10 to 30 um of detour, and may resize
+       nothing. If synthesis folded ``pushed`` into the add, there is no net
+       to rewire, and an 11-bit adder needs 11 XOR2 from 11 clusters.
+     - high
+     - The RTL form of the fix is chosen from the routed cone of
+       ``pushed_total`` in the ``spares`` layout and proved by the bench case
+       and equivalence. The ECO is tried on the ``spares`` database before
+       its base layers are released, and the cone's slack is read before
+       release.
+     - the ECO trial on the ``spares`` database, with the cone's slack;
+       ``index_faults`` failing on ``spares`` and passing on ``metal_fix``;
+       sign-off's equivalence with the fixed RTL's synthesis
+     - closed: the cone read +93.3 ps before release, the fix went in by
+       rewiring in five ECO trials (+29.5 ps in the flow), ``index_faults``
+       hangs on the ``spares`` RTL and passes on ``metal_fix``, and sign-off
+       proved ``metal_fix`` equal to the fixed RTL's synthesis (SIGNOFF PASS)
+
+   * - R10
+     - Spares at 1% of about 96,400 routed cells are about 80 clusters, an
+       18.6 um pitch over about 27,600 um2 of free core, with the farthest
+       point 13 um from a cluster. With one AO22 a cluster, a 4-bit
+       multiplexer takes four clusters.
+     - medium
+     - The grid is sized from reach: a pitch near 14 um, about 140 clusters
+       of about 18 cells, and two AO22, two NAND2 and two NOR2 a cluster,
+       uniform over the free core.
+     - the floorplan check of the spare grid; the spare map's count;
+       utilization of the routed ``spares`` layout against 62%
+     - closed: 149 clusters of 18 cells, none missing, reach 11.3 um,
+       routed utilization 56.7%, ``spares`` SIGNOFF PASS. The reach is over
+       the plan's 10 um in the channels beside the macros
+
+   * - R11
+     - The router also moves neighbouring nets and the clock trunks, and
+       moved trunks change skew. 1.1 holds with only +8.8 ps at FF after
+       5,635 delay cells, and with no delay cell in a cluster a hold miss
+       could not be mended in metal.
+     - high
+     - Only the changed nets are routed, every other net is held as special
+       wiring, and the result is spliced into the DEF. The stage fails if
+       any other net's wiring changed. Hold is judged over the whole block
+       at every corner, and each cluster holds two delay cells.
+     - ``nets_rerouted`` against the ECO list's nets; the stage's own check
+       seen to fail once on a database with one held net rerouted; sign-off
+       slack at every corner
+     - closed: the check failed on a database with one held net moved,
+       ``nets_rerouted`` is 35, the ECO list's nets, and ``metal_fix``
+       passed setup and hold at every corner (+40.6 and +9.5 ps)
+
+   * - R12
+     - [frozen] ``base_layers`` of ``metal_fix`` compares with whatever
+       ``spares`` layout make rebuilds. A rebuild at another thread count or
+       tool version can move cells and rename repair nets, so the ECO list
+       no longer applies, or the proof is made against a base that differs
+       from the released masks.
+     - medium
+     - The SHA-256 of the released ``spares`` routed DEF and netlist are
+       recorded, the ECO stage refuses any other start, and both revisions
+       build at one pinned thread count.
+     - the ECO stage seen to refuse a start whose digest differs; the
+       release run of ``metal_fix`` from a clean checkout, which rebuilds
+       ``spares`` and matches its recorded digests
+     - open until the release run of ``metal_fix``

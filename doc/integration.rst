@@ -34,8 +34,8 @@ takes power and IR drop at TT.
 Releases
 --------
 
-Releases 1.0 and 1.1 are built in both revisions, and release 1.2 in the
-base only. Make selects each by ``REV``:
+Releases 1.0 and 1.1 are built in both revisions, and releases 1.2 and 1.3
+in the base only. Make selects each by ``REV``:
 
 ======= ============== ================ ===================================
 Release Revision       ``REV``          Sign-off configuration
@@ -45,6 +45,8 @@ Release Revision       ``REV``          Sign-off configuration
 1.1     base           ``overlap``      ``signoff/tce_overlap.toml``
 1.1     zero-mask      ``zm_overlap``   ``signoff/tce_zm_overlap.toml``
 1.2     base, 1.2 GHz  ``fast``         ``signoff/tce_fast.toml``
+1.3     spare cells    ``spares``       ``signoff/tce_spares.toml``
+1.3     metal fix      ``metal_fix``    ``signoff/tce_metal_fix.toml``
 ======= ============== ================ ===================================
 
 Release 1.1 is a functional change to both revisions of 1.0. It is kept as a
@@ -86,6 +88,51 @@ in timing:
 It takes an engine's place in the 1.2 GHz NPU only. Its views are collected by
 ``make handoff REVS=fast`` under ``build/handoff/fast``, with the same file
 names, and its constraints and timing models are at 833 ps.
+
+Release 1.3
+~~~~~~~~~~~
+
+Release 1.3 is the production revision of release 1.1 (the base with
+overlap) in two revisions that share their base layers. The base layers are
+the device layers through the contacts, with every cell, spare, filler and tap
+in its place. ``spares`` is the 1.1 base laid out again with clusters of spare
+cells and no RTL change, and it behaves at the pins exactly as the 1.1 base.
+``metal_fix`` keeps the base layers of ``spares`` and changes only
+interconnect masks, to fix the hang of design review case 25 (Known
+limitations). The layers whose shapes differ from the ``spares`` GDS are
+listed in the run record of ``metal_fix`` (``runs/metal_fix.rst``, masks that
+changed). The supply grid (V7, M8, V8 and M9) is not among them. Both
+revisions have the outline, keep-out, macro placement, pin positions and power
+grid of 1.0, and the pins, registers, clocks and budgets of 1.1.
+
+The production tape-out takes the base layers of ``spares`` with the metal
+layers of ``metal_fix``.
+
+``make handoff REVS="spares metal_fix"`` collects the views of both under
+``build/handoff/spares`` and ``build/handoff/metal_fix``, with the file names
+of Views. Each folder also holds the spare map ``tce_spares.tsv``, one line a
+spare:
+
+=============== ===============================================================
+Column          Content
+=============== ===============================================================
+instance        ``spare_xCCyRR_<kind>``, CC the column and RR the row of the
+                spare's grid cell
+cell            library cell
+x, y            location in um
+orientation     orientation of the instance
+cluster         the cluster that holds the spare
+state           ``free``, or ``used`` by an ECO
+=============== ===============================================================
+
+The ECO list (``metal_fix.eco``) lies beside the views of ``metal_fix``. A
+later metal ECO must start from the released ``spares`` database, whose
+routed DEF and netlist must match the SHA-256 digests recorded at its release
+(``eco/metal_fix/start.sha256``), and take its cells from the spares that the
+map of ``metal_fix`` shows free.
+
+The spares are in the power and IR figures of both revisions at no switching.
+Only the spare flops' clock pins toggle.
 
 Placement
 ---------
@@ -424,7 +471,8 @@ Views
 ``make handoff`` collects the hand-off views of every revision, or of those
 that ``REVS`` names, from the routed builds into ``build/handoff/REV/``
 (``base`` and ``zm`` for release 1.0, ``overlap`` and ``zm_overlap`` for
-release 1.1, ``fast`` for release 1.2), under the same file names in each.
+release 1.1, ``fast`` for release 1.2, ``spares`` and ``metal_fix`` for
+release 1.3), under the same file names in each.
 The constraints and timing models of ``fast`` are at 833 ps.
 
 ======================================== ============================================
@@ -488,8 +536,10 @@ Known limitations
   error response on an index beat can stop for good: the command never
   completes and only a core reset clears it (design review case 25). Expands
   of 800 and 3,072 blocks stopped in the tests, and expands of 250 and 400
-  blocks did not. Release 1.2 fixes it. A DMA driver on 1.0 or 1.1 should bound the time of
-  a long expand and reset the core when it is exceeded.
+  blocks did not. Release 1.2 fixes it, and so does ``metal_fix`` of release
+  1.3, while ``spares`` keeps it. A DMA driver on 1.0, 1.1 or ``spares``
+  should bound the time of a long expand and reset the core when it is
+  exceeded.
 * ``IRQ_STATUS`` can be set a cycle or two before the completion that sets it
   is transferred at the DMA pins.
 * The SRAMs have typical views only, so every timing figure on their paths is

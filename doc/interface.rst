@@ -16,6 +16,8 @@ release 1.1 at a core clock of 1.2 GHz. It keeps every rule of release 1.1 at
 its pins, and its clocks and figures are in Speed grade of release 1.2. It
 reads further ahead to cover the longer NoC latency in cycles, so the order
 and timing of its reads can differ from release 1.1 within those rules.
+Release 1.3 is the 1.1 base in two revisions, one of which fixes a hang of
+long expands after an index fault (Release 1.3).
 
 Pins
 ----
@@ -521,6 +523,26 @@ rate of release 1.1 in time (0.425 blocks a nanosecond). A header hit still
 issues its stream read within 8 cycles of acceptance under the rules of
 Header cache, and resets still release two rising edges of their own clock
 after the pin rises. The grade is not offered for the zero-mask revision.
+
+Release 1.3
+-----------
+
+Release 1.3 has two revisions of the base of release 1.1, at the clocks,
+budgets and figures of that release. ``spares`` is the 1.1 base laid out again
+with spare cells, and at its pins it behaves exactly as the 1.1 base.
+``metal_fix`` is ``spares`` with a fix in its metal layers. It differs at the
+pins in one case only:
+
+* An expand command whose index reads meet a bad length, or an error response
+  on an index beat, completes. It delivers its ``count`` blocks, zeros from
+  the first block that the fault reaches, and its completion carries status
+  bit 2 for a bad length and bit 1 for an error response, by the rules under
+  Expand and as in release 1.2.
+
+Its pins, timing targets, registers and reset behaviour are those of the 1.1
+base. In releases 1.0 and 1.1 of both revisions and in ``spares``, a long
+expand (800 or 3,072 blocks in the tests) can instead stop in that case for
+good. It never completes, and only a core reset clears it.
 
 Requests that meet
 ------------------

@@ -589,3 +589,217 @@ chains are stitched by location after global placement: chains 0 to 14 hold the
 ``clk`` flops and chain 15 the ``reg_clk`` flops, so no chain crosses a domain.
 The ASAP7 scan flop has only an inverted output, so a chain inverts at every
 stage, and the shift check derives each chain's polarity from the netlist.
+
+Spare cells and a metal fix (release 1.3)
+-----------------------------------------
+
+The production revision is the base with overlapped expand commands
+(``overlap``, release 1.1, 941 ps). Its layout holds no spare cells, so a fix
+after its masks would need every layer again, and one is waiting: design
+review case 25 is open in releases 1.0 and 1.1 and fixed in RTL only in the
+1.2 grade. Release 1.3 therefore has two revisions of the 1.1 base.
+``spares`` lays it out again with clusters of spare cells and no RTL change,
+so that its base layers can be released. These are the device layers up to
+the contacts, with every cell, spare and filler in its place. ``metal_fix``
+then fixes case 25 on those base layers as a metal-only ECO. Both keep the
+1.1 targets.
+
+Revisions
+~~~~~~~~~
+
+==================== ============================== ================================
+Item                 ``spares``                     ``metal_fix``
+==================== ============================== ================================
+sources              1.0 sources and                the same and
+                     ``eco/overlap/``, the 1.1      ``eco/metal_fix/``
+                     base's RTL unchanged
+configuration        ``signoff/tce_spares.toml``    ``signoff/tce_metal_fix.toml``
+layout               the whole flow from the 1.0    an ECO stage on the released
+                     floorplan, with a spare-cell   ``spares`` database, no
+                     stage                          placement stage
+synthesized netlist  equal by SHA-256 to the 1.1    the fixed RTL synthesized with
+                     base's                         the 1.1 settings, used for
+                                                    equivalence only
+[frozen]             ``ports``, ``pins``,           ``base_layers``, ``ports``,
+                     ``pin_order`` and ``outline``  ``pins``, ``pin_order`` and
+                     against the 1.0 base's routed  ``outline`` against the
+                     layout                         released ``spares`` layout,
+                                                    with V7, M8, V8 and M9 held
+==================== ============================== ================================
+
+Spare grid
+~~~~~~~~~~
+
+A fix needs its gates near the logic it changes, so we size the grid from
+reach rather than from a share of the cells. With ``SPARE_PITCH_UM`` at 14 the
+core (219.240 x 168.750 um) is cut into 16 x 12 equal grid cells of
+13.703 x 14.062 um. Each grid cell gets one cluster at the point nearest its
+centre, on a 0.54 um raster inside the cell, where a 4 um box around the
+point lies in the core and clear of every macro halo (1.08 um) and of the
+keep-out. A grid cell without such a point gets none. The channels between
+macros therefore keep their clusters, and no place is chosen for any one
+fault. A trial on the 1.1 placement gave about 150 clusters of 18 cells,
+about 2.8% of some 96,000 routed cells, and left no point of the free core
+more than about 11 um from a cluster. The routed run's figures go to its run
+record.
+
+A cluster holds the functions that control fixes take, with two of the most
+used:
+
+====================== ================== ========================================
+Kinds                  Cells              Use
+====================== ================== ========================================
+``inv2``, ``inv4``     INVx2, INVx4       inversion
+``buf2``, ``buf4``     BUFx2, BUFx4       buffering
+``nand2a``, ``nand2b`` NAND2x1            two-input gates
+``nor2a``, ``nor2b``   NOR2x1             two-input gates
+``aoi21``, ``oai21``   AOI21x1, OAI21x1   and-or and or-and
+``ao22a``, ``ao22b``   AO22x1             2:1 multiplexers, with an inverter for
+                                          the select
+``xor2``               XOR2x1             parity and compare
+``dlya``, ``dlyb``     HB1xp67, HB2xp67   hold delay
+``dff``                DFFHQNx1           one state bit
+``lo``, ``hi``         TIELOx1, TIEHIx1   the cluster's own ties
+====================== ================== ========================================
+
+The delay cells are the two that hold repair uses most in the routed 1.1
+base (4,184 HB1xp67 and 647 HB2xp67 of its 5,635 delay cells). The spares
+are LVT (``_ASAP7_75t_L``), because a later threshold swap would change
+implant masks. The flop is the exception: it is left free for the tree
+builder, so placement repair may swap its threshold, and in the routed
+layout it is RVT. Its threshold is then fixed with the base layers like any
+other cell's. A spare is named ``spare_xCCyRR_<kind>``, where CC is the column and
+RR the row of its grid cell, and the tie nets are ``spare_xCCyRR_tie_lo`` and
+``spare_xCCyRR_tie_hi``.
+
+NAND2 and AO22 inputs are tied to the cluster's tie-high cell and every other
+input to its tie-low cell. Outputs stay open. The combinational spares, the
+tie cells and the tie nets are dont_touch, so repair never removes or buffers
+them. The flop is left free, because the tree builder must be able to
+reconnect its clock pin. That pin is joined to ``clk``, so the tree takes the
+flop as a sink, and a flop that an ECO uses is clocked already with no clock
+net to draw in metal. A tied clock pin would also fail the flow's timing
+checks, which need every register clocked. The flop's data input is tied low,
+its output is open, and it is no scan flop, so it is on no chain.
+
+The spare-cell stage runs after scan stitching, which follows global
+placement, and before detailed placement, so legalization, the clock tree,
+repair and routing all see the spares. It runs for ``spares`` only, and every
+earlier revision legalizes its stitched database as before. The spares are in
+the power and IR figures at no switching. Only the spare flops' clock pins
+toggle.
+
+The floorplan check (``scripts/check_floorplan.py --spares``) recomputes the
+grid. It fails on a missing or incomplete cluster, a spare farther than one
+cluster box (4 um) from its cluster's point, and a spare in a macro halo or
+the keep-out, and it reports the number
+of clusters and the largest distance to a cluster. ``scripts/spare_map.py``
+writes the spare map (instance, cell, place and state of every spare) from
+the routed database, and the map goes with the hand-off views.
+
+The fix
+~~~~~~~
+
+The patch under ``eco/metal_fix/`` changes ``tce_rd_sort`` alone. The running
+total ``pushed_total`` now also counts the lengths that the flagged-length
+generator pushes. It loads on ``b_go`` or ``generator_busy``, clears on a new
+command only with an accepted beat (``b_go && new_command``), and adds
+``generate_count`` while the generator is busy and ``pushed`` otherwise.
+
+The 1.2 grade adds ``push_count`` instead. Every beat of stage B is dropped
+while the generator runs, so ``pushed`` is then 0 and both forms count the
+same. They differ in the layout. ``push_count`` is chosen by ``b_go``, whose
+paths in ``tce_rd_sort`` have about 34 to 36 ps to spare at 941 ps in 1.1,
+while ``generator_busy`` is a register. An ECO adds fan-out, an LVT spare and
+10 to 30 um of detour to the paths it joins, and it may resize nothing.
+
+We read the routed cone of ``pushed_total`` in the ``spares`` layout before
+choosing. Synthesis kept the four bits of ``pushed`` as nets of their own where
+they enter the adder, and the load enable and the clear as two nets in both
+polarities, so each can be rewired. We therefore took the form above, in which
+the addend is picked by the registered ``generator_busy``. In the gates it
+becomes three changes, each built from spares: the load enable ``b_go`` turns
+into ``b_go | generator_busy``, the clear ``new_command`` into
+``new_command & !generator_busy`` (the same as ``b_go && new_command`` whenever
+the register loads, because ``b_go`` is held while the generator runs on a new
+command), and each addend bit into a multiplexer of ``generate_count`` and
+``pushed``. The cone's slack, the ECO and its timing are in the run record of
+``metal_fix`` (``runs/metal_fix.rst``). The form is proved by equivalence and by
+the bench case ``index_faults``, which must hang on ``spares`` and pass on
+``metal_fix``.
+
+We try the ECO on the ``spares`` database before its base layers are
+released, so that a grid too sparse for a real fix is found while it can
+still change. The grid then changes as a whole, never near one fault.
+
+ECO list
+~~~~~~~~
+
+The ECO is the committed list ``eco/metal_fix/metal_fix.eco``. We write it by
+hand from the logic difference that equivalence finds between the routed
+``spares`` netlist and the fixed RTL's synthesis. No tool computes the patch.
+The list holds one statement a line, and ``#`` starts a comment.
+
+=============================== =================================================
+Statement                       Meaning
+=============================== =================================================
+``net NAME``                    a net that the ECO adds
+``use INSTANCE TEXT``           a spare put to use, and the function it takes, in
+                                words
+``move INSTANCE/PIN FROM TO``   a pin moved from net FROM to net TO, ``-`` for no
+                                net
+=============================== =================================================
+
+The changed nets are every net named as FROM or TO.
+
+ECO stage
+~~~~~~~~~
+
+``metal_fix`` runs no placement stage. Its ECO stage starts only from the
+released ``spares`` database. It checks the SHA-256 of the ``spares`` routed
+DEF and netlist against the values recorded at that release
+(``eco/metal_fix/start.sha256``) and refuses any other start. A rebuild at
+another thread count or tool version can move cells and rename repair nets,
+and [frozen] ``base_layers`` would then compare with a layout other than the
+released one. Both revisions build at one pinned thread count (5).
+
+The stage:
+
+1. applies the ECO list in a scratch session read from the DEF,
+2. turns every other net into special wiring with its shapes, so the router
+   can neither move nor reroute it,
+3. routes only the changed nets on the signal layers M2 to M7, with M1 used
+   only for pin access inside cells,
+4. splices their wiring into the DEF,
+5. fails if any net outside the list changed its wiring, if any cell was
+   added, removed, moved or resized, or if fill changed,
+6. extracts parasitics again and writes the views.
+
+Left to itself, the router also moves neighbouring nets and the clock trunks,
+and moved trunks change skew where 1.1 holds by only +8.8 ps at FF. Hold is
+therefore judged over the whole block at every corner, and timing is repaired
+only with further spares (the delay cells serve hold) or by rewiring. V7, M8,
+V8 and M9, which carry the supply grid, stay as they are.
+
+Targets of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+``spares`` must pass sign-off (``signoff/tce_spares.toml``) at every 1.1
+goal, with utilization within the layout check's 62% and the spare grid
+passing the floorplan check. Its setup and hold slack are reported beside
+1.1's +34.4 and +8.8 ps (sign-off of release 1.1), and the slack of the
+``pushed_total`` cone is read before release.
+
+``metal_fix`` must pass sign-off (``signoff/tce_metal_fix.toml``) with:
+
+* [frozen] ``base_layers``, with ``cells_added``, ``cells_removed``,
+  ``cells_resized`` and ``cells_moved`` all zero and ``nets_rerouted`` no
+  more than the ECO list's nets,
+* equivalence of the routed netlist with the fixed RTL's synthesis and with
+  the RTL,
+* setup and hold over the whole block at every corner,
+* the bench with ``index_faults``,
+* LVS and DRC.
+
+Its run record lists the masks that changed (the layers whose shapes differ
+from the ``spares`` GDS) and the slack of every path through a changed net.

@@ -181,6 +181,26 @@ only, so every slack on their paths is an estimate.
 63  117665e fast        sign-off,    +19.1     0       +7.5                     16,386     ``fast.rst``
                         release 1.2,
                         PASS
+64  trial   spares      final, two   +23.7     0       +8.9    n/a       0      see record ``metal_fix.rst``
+                        HB1 a
+                        cluster
+65  1712879 spares      final        +38.0     0       +9.5    153       0      15,651     ``metal_fix.rst``
+                                                                                (56.7%)
+66  1712879 spares      sign-off,    +45.6     0       +9.5                     15,666     ``metal_fix.rst``
+                        recorded,
+                        PASS
+67  trial   metal_fix   ECO try 1                                        7      15,651     ``metal_fix.rst``
+                        and 2,
+                        stopped
+68  trial   metal_fix   ECO try 3    -4.0      -4.0    +9.5              0      15,651     ``metal_fix.rst``
+69  trial   metal_fix   ECO try 4    +13.2     0       +9.5              0      15,651     ``metal_fix.rst``
+70  8b6f11c metal_fix   ECO, final   +29.5     0       +9.5              0      15,651     ``metal_fix.rst``
+71  8b6f11c metal_fix   sign-off,    +40.6     0       +9.5                     15,666     ``metal_fix.rst``
+                        recorded,
+                        PASS
+72  117665e five        final, empty equal to                                              ``metal_fix.rst``
+            earlier     build        1.0 to
+                                     1.2
 === ======= =========== ============ ========= ======= ======= ========= ====== ========== ======================
 
 Rows 5 and 6 rebuild rows 2 and 3 from the stitching stage on, after the fixes
@@ -266,3 +286,14 @@ nothing open and all 28 recorded figures matched. Row 62 built the grade in
 the same checkout after them, its routed netlist and abstract equal by
 SHA-256 to row 50's, and row 63 is its release run there, SIGNOFF PASS with
 nothing open and all 28 recorded figures matched.
+
+Rows 64 to 72 are release 1.3 (``metal_fix.rst``). Row 64 was a first
+``spares`` layout with two HB1xp67 delay cells a cluster, dropped for one
+HB1xp67 and one HB2xp67 before the commit; its overflow was not kept. Row 65
+is the ``spares`` layout and row 66 its recorded sign-off. Rows 67 to 70 are
+the ECO trials on that database: tries 1 and 2 stopped with 7 router markers
+at one spare, try 3 missed setup by 4.0 ps, try 4 met it, and try 5 (row 70)
+is the committed ECO list. Row 71 is its recorded sign-off, with [frozen]
+``base_layers`` and every cell figure at zero. Row 72 rebuilt the five earlier
+revisions from release 1.2's tree (117665e) in a clean checkout, the
+reference for the DEF digests of the 1.3 rebuild.

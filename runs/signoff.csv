@@ -51,6 +51,32 @@ tce_fast,setup_slack_ns,0.019088
 tce_fast,synth_cells,84094
 tce_fast,timed_endpoints,96764
 tce_fast,wire_length_um,765347
+tce_metal_fix,bench_compress_blocks_per_cycle,0.999
+tce_metal_fix,bench_expand_blocks_per_cycle,0.9872
+tce_metal_fix,bench_expand_bytes_per_block,21.0156
+tce_metal_fix,bench_fetch_bytes_per_cycle,30.662
+tce_metal_fix,bench_fp8_mixed_blocks_per_cycle,0.7871
+tce_metal_fix,bench_hit_address_cycles,7
+tce_metal_fix,bench_read_tags,32
+tce_metal_fix,bench_reorder_fetch_bytes_per_cycle,12.7459
+tce_metal_fix,bench_short_expand_blocks_per_cycle,0.4616
+tce_metal_fix,bench_spread_fetch_bytes_per_cycle,12.6789
+tce_metal_fix,cell_area_um2,15665.5
+tce_metal_fix,core_area_um2,36996.8
+tce_metal_fix,die_area_um2,38691.5
+tce_metal_fix,die_aspect_ratio,1.29173
+tce_metal_fix,excepted_endpoints,8
+tce_metal_fix,exceptions,8
+tce_metal_fix,expand_share_of_target,1.03916
+tce_metal_fix,fetch_share_of_bound,0.958187
+tce_metal_fix,hold_slack_ns,0.009529
+tce_metal_fix,max_delays_ns,2.823
+tce_metal_fix,period_ns,0.941
+tce_metal_fix,power_mw,72.2391
+tce_metal_fix,setup_slack_ns,0.040635
+tce_metal_fix,synth_cells,81947
+tce_metal_fix,timed_endpoints,88324
+tce_metal_fix,wire_length_um,752054
 tce_overlap,bench_compress_blocks_per_cycle,0.999
 tce_overlap,bench_expand_blocks_per_cycle,0.9872
 tce_overlap,bench_expand_bytes_per_block,21.0156
@@ -77,6 +103,32 @@ tce_overlap,setup_slack_ns,0.034443
 tce_overlap,synth_cells,82758
 tce_overlap,timed_endpoints,88324
 tce_overlap,wire_length_um,754544
+tce_spares,bench_compress_blocks_per_cycle,0.999
+tce_spares,bench_expand_blocks_per_cycle,0.9872
+tce_spares,bench_expand_bytes_per_block,21.0156
+tce_spares,bench_fetch_bytes_per_cycle,30.662
+tce_spares,bench_fp8_mixed_blocks_per_cycle,0.7871
+tce_spares,bench_hit_address_cycles,7
+tce_spares,bench_read_tags,32
+tce_spares,bench_reorder_fetch_bytes_per_cycle,12.7459
+tce_spares,bench_short_expand_blocks_per_cycle,0.4616
+tce_spares,bench_spread_fetch_bytes_per_cycle,12.6789
+tce_spares,cell_area_um2,15665.5
+tce_spares,core_area_um2,36996.8
+tce_spares,die_area_um2,38691.5
+tce_spares,die_aspect_ratio,1.29173
+tce_spares,excepted_endpoints,8
+tce_spares,exceptions,8
+tce_spares,expand_share_of_target,1.03916
+tce_spares,fetch_share_of_bound,0.958187
+tce_spares,hold_slack_ns,0.009529
+tce_spares,max_delays_ns,2.823
+tce_spares,period_ns,0.941
+tce_spares,power_mw,72.2375
+tce_spares,setup_slack_ns,0.045569
+tce_spares,synth_cells,82758
+tce_spares,timed_endpoints,88324
+tce_spares,wire_length_um,751875
 tce_zm,bench_compress_blocks_per_cycle,0.999
 tce_zm,bench_expand_blocks_per_cycle,0.9631
 tce_zm,bench_expand_bytes_per_block,21.0078

@@ -85,10 +85,10 @@ move u_fetch.u_rd_sort._07091_/A2 net9823 eco_clear_n
 
 # ADDEND
 # generate_count[3:0] is on u_fetch._07434_ to u_fetch._07437_. pushed[0] enters the adder on net8301
-# and its complement on net6323; pushed[1] and pushed[3] enter inverted on u_fetch._07748_ and
-# u_fetch._07743_ (net2655 carries pushed[3]); pushed[2] enters on u_fetch._07747_. pushed[1] is on one of the
-# slowest paths into the adder, with pushed[0]: their multiplexers take both inputs inverted and add no
-# stage there.
+# and its complement on net6323, pushed[1] and pushed[3] enter inverted on u_fetch._07748_ and
+# u_fetch._07743_ (net2655 carries pushed[3]), and pushed[2] enters on u_fetch._07747_. pushed[0] and
+# pushed[1] are on the slowest paths into the adder, so their multiplexers take both inputs inverted
+# and add no stage there.
 net eco_generate0_n
 use spare_x06y05_oai21 eco_generate0_n = !generate_count[0], its B input moved to tie-high and A2 left on tie-low
 move spare_x06y05_oai21/A1 spare_x06y05_tie_lo u_fetch._07434_
