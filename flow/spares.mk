@@ -55,3 +55,16 @@ fix-paths: $(B)/11_final.odb $(B)/11_final_slow.spef
 	  $(PNR_RUN) flow/fix_paths.tcl > $(LOGS)/fix_paths.log 2>&1
 	@head -n 23 $(B)/reports/fix_paths.txt
 endif
+
+# PICTURES
+# The spares layout with its clusters marked, and the nets that the ECO changed.
+ifneq ($(filter $(SPARE_REVS),$(REV)),)
+.PHONY: spare-picture eco-picture
+spare-picture: $(B)/11_final.def
+	PICTURE_DEF=$< PICTURE_PNG=$(B)/11_final_spares.png PICTURE_PIXELS=1000 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/spare_picture.tcl > $(LOGS)/spare_picture.log 2>&1
+
+eco-picture: $(B)/11_final.def
+	PICTURE_DEF=$< PICTURE_NETS=$(B)/eco/nets.txt PICTURE_PNG=$(B)/11_final_eco.png PICTURE_PIXELS=1000 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/eco_picture.tcl > $(LOGS)/eco_picture.log 2>&1
+endif

@@ -46,8 +46,8 @@ any threshold for the flop and holds every other spare to LVT.
    :width: 520
    :alt: routed spares layout with its spare clusters
 
-The routed ``spares`` layout with its 149 clusters marked
-(``flow/spare_picture.tcl``).
+The routed ``spares`` layout with its 149 clusters marked (``make
+spare-picture REV=spares``, ``flow/spare_picture.tcl``).
 
 Layout of spares
 ----------------
@@ -133,8 +133,9 @@ these 13 as used and 2,669 as free.
    :width: 520
    :alt: the ECO's nets
 
-The 35 nets of the ECO over the cells around the adder
-(``flow/eco_picture.tcl``).
+The 35 nets of the ECO (cyan) over the cells around the adder, with the
+cells they join (yellow) and the spares used (magenta) (``make eco-picture
+REV=metal_fix``, ``flow/eco_picture.tcl``).
 
 The ECO stage
 -------------
