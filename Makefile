@@ -239,7 +239,7 @@ check-final-layout: $(B)/11_final.def
 
 # The routed netlist is proved against the RTL here as well, because sign-off's proof of the drop leaves
 # one register to random cycles (runs/closure.rst).
-check-equiv-final: $(B)/11_final.v
+check-equiv-final: $(B)/11_final.v $(B)/1_synth.v
 	@mkdir -p $(LOGS)
 	$(EQUIV_RUN) $(B)/equiv_final $(B)/11_final.v $(B)/synth_stages $(RTL_FILES) > $(LOGS)/equiv_final.log 2>&1 \
 	  || { grep -v 'is at work' $(LOGS)/equiv_final.log | tail -n 6; exit 1; }

@@ -37,7 +37,8 @@ $(B)/5_spares.odb: $(B)/5_stitch.odb FORCE
 # Every spare's instance, cell, place and state, from the routed layout, goes with the hand-off views.
 ifneq ($(filter $(SPARE_REVS),$(REV)),)
 FINAL_SPARE_MAP := $(B)/11_final_spares.tsv
-VIEW_EXTRA := $(FINAL_SPARE_MAP)
+# The metal fix's own synthesis is sign-off's reference for its equivalence, though no stage uses it.
+VIEW_EXTRA := $(FINAL_SPARE_MAP) $(if $(filter metal_fix,$(REV)),$(B)/1_synth.v)
 HANDOFF_EXTRA := $(TOP)_spares.tsv:$(FINAL_SPARE_MAP) $(if $(filter metal_fix,$(REV)),$(TOP).eco:eco/metal_fix/metal_fix.eco)
 
 $(FINAL_SPARE_MAP): $(B)/11_final.def FORCE

@@ -283,17 +283,44 @@ the spare flops' clock pins.
 Released start
 --------------
 
-The base layers of ``spares`` are released as this build. Its SHA-256 are
-the start of any metal ECO (``eco/metal_fix/start.sha256`` holds the first
-two, and the ECO stage refuses any other start):
+The base layers of ``spares`` are released as this build. The SHA-256 of its
+routed DEF and netlist are the start of any metal ECO
+(``eco/metal_fix/start.sha256``), and the ECO stage refuses any other start:
 
 ======================== ==================================================================
 File                     SHA-256
 ======================== ==================================================================
 11_final.def             681c94c9693af67e07605ce02ae6549e52cbb22fb512ef9900ee63abbff45d16
 11_final.v               d63f54a47ac54bf1a3756b18670b2331044325a91fe04323202b5cd8fd3eefd5
-11_final.gds             512642f6f4ada94b868c9f3d395bd64a30c9a920b32ecaf49101fb2f20547889
+11_final.gds, release    aa2f305cd2eee7a1b5468b2a77164cab7956d600646b4cb2a724e9f168cd28fb
 ======================== ==================================================================
+
+The GDS carries the time it was written in its header, so its digest changes
+with every build (512642f6... for the build of the recorded run). The release
+build's GDS equals that one on all 49 layers (``scripts/gds_layers.py``,
+``differs: none``), and the ECO stage therefore checks the DEF and the
+netlist.
+
+Release runs
+------------
+
+In a clean checkout of 04124aa with an empty ``build/``:
+
+* ``make final`` of the five earlier revisions (three, then two, side by
+  side at 5 threads) gave routed netlists, abstracts and DEFs equal by
+  SHA-256 to those that the same command gave in a clean checkout of release
+  1.2 (117665e), whole files and from ``DIEAREA`` on. The netlists are those
+  of releases 1.0 to 1.2 (``bcc9cc88`` base, ``92bba75e`` zm, ``cc2ae55d``
+  overlap, ``f23bb8a7`` zm_overlap, ``40949772`` fast) and the grade's
+  abstract is ``ec539253``. Their configurations, constraints, sources and
+  patch sets are unchanged since 117665e (``git diff``), so these rebuilds
+  stand for their release runs.
+* ``make release REVS="spares metal_fix" SIGNOFF_CORES=12`` rebuilt
+  ``spares`` with the recorded DEF and netlist digests, and the ECO stage
+  accepted it as its start (``start digests match``) and gave the recorded
+  ``metal_fix`` DEF and netlist again (``9461fae3...``, ``d572a95a...``).
+
+RELEASE_RESULTS
 
 Open
 ----
