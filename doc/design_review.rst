@@ -582,4 +582,6 @@ The runs named in the states are in ``runs/metal_fix.rst``.
      - the ECO stage seen to refuse a start whose digest differs; the
        release run of ``metal_fix`` from a clean checkout, which rebuilds
        ``spares`` and matches its recorded digests
-     - open until the release run of ``metal_fix``
+     - closed: the stage refused a digest file with one changed digit, and
+       the release runs from an empty build rebuilt ``spares`` with the
+       recorded digests, which the ECO stage accepted

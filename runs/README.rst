@@ -201,6 +201,18 @@ only, so every slack on their paths is an estimate.
 72  117665e five        final, empty equal to                                              ``metal_fix.rst``
             earlier     build        1.0 to
                                      1.2
+73  04124aa five        final, empty equal to                                              ``metal_fix.rst``
+            earlier     build        row 72
+74  04124aa spares      sign-off,    +45.6     0       +9.5                     15,666     ``metal_fix.rst``
+                        release 1.3,
+                        PASS
+75  04124aa metal_fix   sign-off,    none                                                  ``metal_fix.rst``
+                        release,
+                        FAIL (no
+                        synthesis)
+76  48dace5 metal_fix   sign-off,    +40.6     0       +9.5                     15,666     ``metal_fix.rst``
+                        release 1.3,
+                        PASS
 === ======= =========== ============ ========= ======= ======= ========= ====== ========== ======================
 
 Rows 5 and 6 rebuild rows 2 and 3 from the stitching stage on, after the fixes
@@ -297,3 +309,10 @@ is the committed ECO list. Row 71 is its recorded sign-off, with [frozen]
 ``base_layers`` and every cell figure at zero. Row 72 rebuilt the five earlier
 revisions from release 1.2's tree (117665e) in a clean checkout, the
 reference for the DEF digests of the 1.3 rebuild.
+
+Rows 73 to 76 are the release runs of 1.3 in a clean checkout with an empty
+build. Row 73 rebuilt the five earlier revisions with netlists, abstracts and
+DEFs equal to row 72's. Row 74 is the release run of ``spares``. Row 75, the
+first of ``metal_fix``, failed because ``make final`` did not synthesize the
+fixed RTL for sign-off's equivalence, and row 76 ran after the fix in the
+same checkout.

@@ -320,7 +320,14 @@ In a clean checkout of 04124aa with an empty ``build/``:
   accepted it as its start (``start digests match``) and gave the recorded
   ``metal_fix`` DEF and netlist again (``9461fae3...``, ``d572a95a...``).
 
-RELEASE_RESULTS
+* ``spares``: SIGNOFF PASS, 30 passed, nothing open, all 26 recorded figures
+  matched (28 of 28 record items), at 04124aa.
+* ``metal_fix``: the first release run, at 04124aa, failed gatesim, size,
+  equiv and record, because ``make final REV=metal_fix`` did not synthesize
+  the fixed RTL that ``files.synth`` names; in the working build it had been
+  made by hand. ``make final`` now makes it (48dace5), and the release run of
+  ``metal_fix`` at 48dace5 in the same checkout gave SIGNOFF PASS, 30 passed, nothing open, 28 of 28 record items matched, with [frozen] ``base_layers`` against the rebuilt ``spares``, every cell figure 0, 35 nets rerouted, setup +40.6 ps and hold +9.5 ps.
+* ``make handoff REVS="spares metal_fix"`` at 48dace5 collected and checked both revisions' views, ``tce_spares.tsv`` beside each and ``tce.eco`` beside ``metal_fix``'s, each manifest naming 48dace5 with a clean tree.
 
 Open
 ----
