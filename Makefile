@@ -7,7 +7,7 @@ SHELL := /bin/bash
 # release 1.1 to each, and fast is the 1.2 GHz grade of overlap (release 1.2). Release 1.3 lays overlap out
 # again with spare cells (spares) and fixes it on those base layers by a metal-only ECO (metal_fix). Every
 # revision but the base is built from a patched copy of the 1.0 sources.
-REVISIONS := base zm overlap zm_overlap fast spares metal_fix
+REVISIONS := base zm overlap zm_overlap fast spares metal_fix fixed zm_fixed fast_fixed
 REV ?= base
 # The revisions of make signoff, release and handoff. They always run in the order above, base first.
 REVS ?= $(REVISIONS)
@@ -73,9 +73,11 @@ ZM_PATCHES := $(sort $(wildcard eco/zero_mask/*.patch))
 OVERLAP_PATCHES := $(sort $(wildcard eco/overlap/*.patch))
 FAST_PATCHES := $(sort $(wildcard eco/fast/*.patch))
 METAL_FIX_PATCHES := $(sort $(wildcard eco/metal_fix/*.patch))
-PATCHES := $(if $(filter zm zm_overlap,$(REV)),$(ZM_PATCHES)) \
-  $(if $(filter overlap zm_overlap fast spares metal_fix,$(REV)),$(OVERLAP_PATCHES)) \
-  $(if $(filter fast,$(REV)),$(FAST_PATCHES)) $(if $(filter metal_fix,$(REV)),$(METAL_FIX_PATCHES))
+FIXES_PATCHES := $(sort $(wildcard eco/fixes/*.patch))
+PATCHES := $(if $(filter zm zm_overlap zm_fixed,$(REV)),$(ZM_PATCHES)) \
+  $(if $(filter overlap zm_overlap fast spares metal_fix fixed zm_fixed fast_fixed,$(REV)),$(OVERLAP_PATCHES)) \
+  $(if $(filter fast fast_fixed,$(REV)),$(FAST_PATCHES)) $(if $(filter metal_fix fixed zm_fixed,$(REV)),$(METAL_FIX_PATCHES)) \
+  $(if $(filter fixed zm_fixed fast_fixed,$(REV)),$(FIXES_PATCHES))
 SRC_INPUTS := design.json $(sort $(wildcard rtl/*.sv tb/*.sv tb/*/*.sv tb/*.svh)) $(PATCHES)
 SRC_COPY = rm -rf $(SRC)rtl $(SRC)tb && mkdir -p $(SRC) && cp -r rtl tb design.json $(SRC) \
   && for patch in $(PATCHES); do echo "$$patch"; patch -p1 -f --no-backup-if-mismatch -d $(SRC) < $$patch || exit 1; done \
