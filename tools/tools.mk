@@ -1,6 +1,6 @@
 # SYNTHESIS
 SYNTH_THREADS ?= 8
-SYNTH_RUN = THREADS=$(SYNTH_THREADS) $(if $(filter fast,$(REV)),SYNTH_EFFORT=high) gatesyn tools/synth.tcl
+SYNTH_RUN = THREADS=$(SYNTH_THREADS) $(if $(filter fast fast_fixed,$(REV)),SYNTH_EFFORT=high) gatesyn tools/synth.tcl
 
 # PLACE AND ROUTE
 PNR_RUN = laypnr -no_init -no_splash -threads $(THREADS) -exit
