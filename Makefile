@@ -5,9 +5,10 @@ SHELL := /bin/bash
 # REVISION AND BUILD LAYOUT
 # base and zm are the revisions of release 1.0, overlap and zm_overlap add the overlapped expand commands of
 # release 1.1 to each, and fast is the 1.2 GHz grade of overlap (release 1.2). Release 1.3 lays overlap out
-# again with spare cells (spares) and fixes it on those base layers by a metal-only ECO (metal_fix). Every
-# revision but the base is built from a patched copy of the 1.0 sources.
-REVISIONS := base zm overlap zm_overlap fast spares metal_fix fixed zm_fixed fast_fixed
+# again with spare cells (spares). Release 1.4 mends the production revision (fixed, laid out with spare
+# cells), the zero-mask revision (zm_fixed) and the grade (fast_fixed). Every revision but the base is
+# built from a patched copy of the 1.0 sources.
+REVISIONS := base zm overlap zm_overlap fast spares fixed zm_fixed fast_fixed
 REV ?= base
 # The revisions of make signoff, release and handoff. They always run in the order above, base first.
 REVS ?= $(REVISIONS)
@@ -63,7 +64,6 @@ endef
 
 -include flow/flow.mk
 -include flow/back.mk
--include flow/metal_fix.mk
 
 # PATCHED SOURCES
 # rtl, tb and design.json are copied, the revision's patches applied in name order (zero mask first), and
@@ -75,8 +75,8 @@ FAST_PATCHES := $(sort $(wildcard eco/fast/*.patch))
 METAL_FIX_PATCHES := $(sort $(wildcard eco/metal_fix/*.patch))
 FIXES_PATCHES := $(sort $(wildcard eco/fixes/*.patch))
 PATCHES := $(if $(filter zm zm_overlap zm_fixed,$(REV)),$(ZM_PATCHES)) \
-  $(if $(filter overlap zm_overlap fast spares metal_fix fixed zm_fixed fast_fixed,$(REV)),$(OVERLAP_PATCHES)) \
-  $(if $(filter fast fast_fixed,$(REV)),$(FAST_PATCHES)) $(if $(filter metal_fix fixed zm_fixed,$(REV)),$(METAL_FIX_PATCHES)) \
+  $(if $(filter overlap zm_overlap fast spares fixed zm_fixed fast_fixed,$(REV)),$(OVERLAP_PATCHES)) \
+  $(if $(filter fast fast_fixed,$(REV)),$(FAST_PATCHES)) $(if $(filter fixed zm_fixed,$(REV)),$(METAL_FIX_PATCHES)) \
   $(if $(filter fixed zm_fixed fast_fixed,$(REV)),$(FIXES_PATCHES))
 SRC_INPUTS := design.json $(sort $(wildcard rtl/*.sv tb/*.sv tb/*/*.sv tb/*.svh)) $(PATCHES)
 SRC_COPY = rm -rf $(SRC)rtl $(SRC)tb && mkdir -p $(SRC) && cp -r rtl tb design.json $(SRC) \
@@ -151,7 +151,7 @@ release:
 
 # TESTS
 # Every step runs even after an earlier one failed, and the summary counts them.
-TEST_STEPS = model-tests bench overlap-sources overlap-bench fast-bench spares-bench metal-fix-bench flow equivalence \
+TEST_STEPS = model-tests bench overlap-sources overlap-bench fast-bench spares-bench fixed-bench zm-fixed-bench fast-fixed-bench flow equivalence \
   early-signoff layout-check
 .PHONY: $(addprefix test-,$(TEST_STEPS))
 
@@ -188,14 +188,23 @@ test-fast-bench:
 	$(MAKE) --no-print-directory src REV=fast
 	signoff run signoff/tce_fast.toml --only lock,design,bench --out build/test/signoff_fast
 
-# Release 1.3: the production revision's bench, and the fix's bench with the case that hangs without it.
+# Release 1.3: the spares layout's bench.
 test-spares-bench:
 	$(MAKE) --no-print-directory src REV=spares
 	signoff run signoff/tce_spares.toml --only lock,design,bench --out build/test/signoff_spares
 
-test-metal-fix-bench:
-	$(MAKE) --no-print-directory src REV=metal_fix
-	signoff run signoff/tce_metal_fix.toml --only lock,design,bench --out build/test/signoff_metal_fix
+# Release 1.4: the benches of the three mended revisions, each with the cases of the faults it mends.
+test-fixed-bench:
+	$(MAKE) --no-print-directory src REV=fixed
+	signoff run signoff/tce_fixed.toml --only lock,design,bench --out build/test/signoff_fixed
+
+test-zm-fixed-bench:
+	$(MAKE) --no-print-directory src REV=zm_fixed
+	signoff run signoff/tce_zm_fixed.toml --only lock,design,bench --out build/test/signoff_zm_fixed
+
+test-fast-fixed-bench:
+	$(MAKE) --no-print-directory src REV=fast_fixed
+	signoff run signoff/tce_fast_fixed.toml --only lock,design,bench --out build/test/signoff_fast_fixed
 
 test-flow: place
 
@@ -218,9 +227,8 @@ check-power-up: $(if $(SRC),$(DESIGN))
 	python3 scripts/power_up.py --design $(DESIGN) --macros tb/models --work $(B)/power_up \
 	  --simulate "$(SIM_CHECK) rtl"
 
-# The metal-only ECO has no placed netlist of its own.
-check-scan: $(if $(filter metal_fix,$(REV)),,$(PLACED).v) $(B)/11_final.v
-	$(if $(filter metal_fix,$(REV)),,python3 scripts/scan_shift.py $(PLACED).v --work $(B)/scan_shift_placed --simulate "$(SIM_CHECK) gate")
+check-scan: $(PLACED).v $(B)/11_final.v
+	python3 scripts/scan_shift.py $(PLACED).v --work $(B)/scan_shift_placed --simulate "$(SIM_CHECK) gate"
 	python3 scripts/scan_shift.py $(B)/11_final.v --work $(B)/scan_shift_final --simulate "$(SIM_CHECK) gate"
 
 # flow.mk hands the base's placed layout to the check for zm alone, and stays as released because the
@@ -231,13 +239,13 @@ check-layout: override private REV := $(if $(filter-out base,$(REV)),zm,$(REV))
 # The 1.1 revisions hold more logic in the 1.0 outline: the drop's scan netlist fills 54% of it where the
 # 1.0 drop's filled 48% (runs/overlap.rst, depth trial). Their ceiling keeps the same 15% allowance for
 # placement repair and the scan enable tree over the scan netlist.
-ifneq ($(filter overlap zm_overlap fast spares metal_fix,$(REV)),)
+ifneq ($(filter overlap zm_overlap fast spares fixed zm_fixed fast_fixed,$(REV)),)
 check-layout check-final-layout: export FP_UTILIZATION_CEILING := 0.62
 endif
 
 check-final-layout: $(B)/11_final.def
 	python3 scripts/check_floorplan.py $(B)/11_final.def $(if $(filter-out base,$(REV)),--reference build/base/11_final.def) \
-	  $(if $(SPARE_PITCH_UM),--spares) $(if $(filter spares,$(REV)),--spares-free)
+	  $(if $(SPARE_PITCH_UM),--spares --spares-free)
 
 # The routed netlist is proved against the RTL here as well, because sign-off's proof of the drop leaves
 # one register to random cycles (runs/closure.rst).
@@ -259,12 +267,12 @@ check-abstract:
 # SIGN-OFF
 # Whole runs take most of the machine's memory, so the revisions run one after the other. The base comes
 # first, because every other revision's layout check and [frozen] compare against its layout.
-# Only the revisions of release 1.3 are recorded. The released rows of 1.0 to 1.2 in runs/signoff.csv stay
+# Only the revisions of release 1.4 are recorded. The released rows of 1.0 to 1.3 in runs/signoff.csv stay
 # as they are, and their runs are compared with them.
 # Every check runs even after an earlier one failed, and the target fails if any did.
 SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
-RECORD_REVS ?= spares metal_fix
+RECORD_REVS ?= fixed zm_fixed fast_fixed
 signoff:
 	@failed=0; \
 	for rev in $(filter $(REVS),$(REVISIONS)); do \

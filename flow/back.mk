@@ -71,14 +71,11 @@ $(B)/10_eco.odb: $(B)/9_drt.odb FORCE
 	  $(PNR_RUN) flow/eco.tcl > $(LOGS)/10_eco.log 2>&1)
 
 # FILL, NETLIST, PARASITICS AND ABSTRACT
-# The metal-only ECO writes these views its own way (flow/metal_fix.mk).
-ifneq ($(REV),metal_fix)
 $(FINAL).odb: $(B)/10_eco.odb FORCE
 	$(call stage,$@,$< $(BACK_COMMON) flow/finish.tcl,$(call back_settings,FILL_%),\
 	  $(PNR_RUN) flow/finish.tcl > $(LOGS)/11_final.log 2>&1)
 
 $(FINAL).def $(FINAL).v $(FINAL)_slow.spef $(FINAL)_fast.spef $(FINAL).lef: $(FINAL).odb ;
-endif
 
 # GDS
 $(FINAL).gds: $(FINAL).def FORCE

@@ -1,6 +1,6 @@
 export FLOW_DIR := flow
 # The 1.2 GHz grade has functional constraints of its own. Its shift mode is timed as in 1.0.
-export FUNC_SDC := constraints/$(if $(filter fast,$(REV)),fast_)func.sdc
+export FUNC_SDC := constraints/$(if $(filter fast fast_fixed,$(REV)),fast_)func.sdc
 
 FLOW_COMMON := flow/config.mk flow/flow.mk flow/load.tcl
 FLOW_SETTINGS = $(foreach name,$(sort $(filter FP_% TAP_% PDN_% PLACE_% SIGNAL_% CLOCK_% SCAN_%,$(.VARIABLES))),$(name)=$($(name)))

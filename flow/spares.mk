@@ -1,8 +1,8 @@
 # SPARE CELLS
-# The spares revision is the 1.1 base laid out again with spare-cell clusters, whose base layers a
-# metal-only fix (metal_fix) reuses. Its stage runs between scan stitching and detailed placement,
-# and only there: every other revision legalizes the stitched database as before.
-SPARE_REVS := spares metal_fix
+# The production revisions are laid out with spare-cell clusters for later metal-only fixes: spares is
+# the 1.1 base, fixed the mended base of release 1.4. Their stage runs between scan stitching and
+# detailed placement, and only there: every other revision legalizes the stitched database as before.
+SPARE_REVS := spares fixed
 ifneq ($(filter $(SPARE_REVS),$(REV)),)
 # A point of the core lies within about 10 um of a cluster: pitch near 14 um.
 export SPARE_PITCH_UM = 14
@@ -22,7 +22,7 @@ export SPARE_CELLS = inv2:INVx2 inv4:INVx4 buf2:BUFx2 buf4:BUFx4 nand2a:NAND2x1 
   nor2a:NOR2x1 nor2b:NOR2x1 aoi21:AOI21x1 oai21:OAI21x1 ao22a:AO22x1 ao22b:AO22x1 xor2:XOR2x1 \
   dlya:HB1xp67 dlyb:HB2xp67 dff:DFFHQNx1 lo:TIELOx1 hi:TIEHIx1
 export PLACE_START := 5_spares
-# The spares layout is the start of every metal ECO, so both revisions build at one thread count, at
+# A spares layout is the start of every metal ECO, so these revisions build at one thread count, at
 # which placement and routing repeat exactly.
 override THREADS := 5
 else
@@ -37,9 +37,8 @@ $(B)/5_spares.odb: $(B)/5_stitch.odb FORCE
 # Every spare's instance, cell, place and state, from the routed layout, goes with the hand-off views.
 ifneq ($(filter $(SPARE_REVS),$(REV)),)
 FINAL_SPARE_MAP := $(B)/11_final_spares.tsv
-# The metal fix's own synthesis is sign-off's reference for its equivalence, though no stage uses it.
-VIEW_EXTRA := $(FINAL_SPARE_MAP) $(if $(filter metal_fix,$(REV)),$(B)/1_synth.v)
-HANDOFF_EXTRA := $(TOP)_spares.tsv:$(FINAL_SPARE_MAP) $(if $(filter metal_fix,$(REV)),$(TOP).eco:eco/metal_fix/metal_fix.eco)
+VIEW_EXTRA := $(FINAL_SPARE_MAP)
+HANDOFF_EXTRA := $(TOP)_spares.tsv:$(FINAL_SPARE_MAP)
 
 $(FINAL_SPARE_MAP): $(B)/11_final.def FORCE
 	$(call stage,$@,$< scripts/spare_map.py scripts/check_floorplan.py,SPARE_PREFIX=$(SPARE_PREFIX),\
@@ -47,25 +46,21 @@ $(FINAL_SPARE_MAP): $(B)/11_final.def FORCE
 endif
 
 # PATHS OF THE FIX
-# Slack into the registers that case 25's fix changes, and through every net that the ECO list changes.
+# Slack into the registers that case 25's fix changes.
 ifneq ($(filter $(SPARE_REVS),$(REV)),)
 .PHONY: fix-paths
 fix-paths: $(B)/11_final.odb $(B)/11_final_slow.spef
 	FIX_DB=$(B)/11_final.odb FIX_SPEF=$(B)/11_final_slow.spef FIX_REGISTERS='u_fetch.u_rd_sort.pushed_total*/D' \
-	  FIX_NETS=$(if $(filter metal_fix,$(REV)),$(B)/eco/nets.txt) FIX_REPORT=$(B)/reports/fix_paths.txt \
+	  FIX_REPORT=$(B)/reports/fix_paths.txt \
 	  $(PNR_RUN) flow/fix_paths.tcl > $(LOGS)/fix_paths.log 2>&1
 	@head -n 23 $(B)/reports/fix_paths.txt
 endif
 
 # PICTURES
-# The spares layout with its clusters marked, and the nets that the ECO changed.
+# A spares layout with its clusters marked.
 ifneq ($(filter $(SPARE_REVS),$(REV)),)
-.PHONY: spare-picture eco-picture
+.PHONY: spare-picture
 spare-picture: $(B)/11_final.def
 	PICTURE_DEF=$< PICTURE_PNG=$(B)/11_final_spares.png PICTURE_PIXELS=1000 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/spare_picture.tcl > $(LOGS)/spare_picture.log 2>&1
-
-eco-picture: $(B)/11_final.def
-	PICTURE_DEF=$< PICTURE_NETS=$(B)/eco/nets.txt PICTURE_PNG=$(B)/11_final_eco.png PICTURE_PIXELS=1000 \
-	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/eco_picture.tcl > $(LOGS)/eco_picture.log 2>&1
 endif
