@@ -302,7 +302,9 @@ of the stream, and sends one completion on ``dma_xrsp`` after the last of them.
 A command is in flight from the cycle in which it is taken until its
 completion is transferred. Blocks and completions follow the order in which
 the commands were taken, however many are in flight, and a malformed command
-keeps its place in that order like any other.
+keeps its place in that order like any other. The two channels are not in
+step, so blocks of a command can leave on ``dma_out`` before the completion
+of the command before it is transferred on ``dma_xrsp``.
 
 Taking commands:
 
@@ -332,11 +334,21 @@ own:
   that never cross a 256-byte boundary. Index and stream reads of one command
   may alternate.
 * A stream read is issued only for bytes that the command's own index
-  entries received so far show to belong to its blocks, except the first
-  stream read after a header-cache hit, which covers the first block as the
-  cached entry places it. No read passes the stream's end as the index gives
-  it, and no read is issued for blocks of a command after an error has been
-  seen in it.
+  entries received so far show to belong to its blocks, and no read passes
+  the stream's end as the index gives it. The one exception is the first
+  stream read after a header-cache hit, which runs from the beat that holds
+  the first block, as the cached entry places it, to the end of that 256-byte
+  chunk.
+* Stream addresses wrap at 2^32, where entries place blocks that far from the
+  stream address.
+* A read is issued when the engine queues it for the read address channel. Up
+  to three issued reads can wait there while ``axi_arready`` is low, so they
+  can reach the pins after an error has been seen, after a read ID mode change
+  is written and after the command's completion. Their data is dropped.
+* An error is seen when the engine takes the faulty beat in stream order,
+  which can be many cycles after its transfer while ``dma_out`` holds the
+  expander back. After an error has been seen in a command, reads are issued
+  only for blocks before the first block that the fault reaches.
 
 Header cache:
 
@@ -375,13 +387,15 @@ Checks made on the index and on every block:
 * No width exceeds 8, and the length that the block's header gives (with its
   masks in the zero-mask mode) equals the length from the index.
 
-A failed check sets status bit 2. An error response on any read of the command
-sets status bit 1. An error response reaches the blocks whose bytes or index
+A failed check sets status bit 2. An error response on a beat that holds bytes
+or index entries of the command's blocks sets status bit 1. An error response
+on a beat that holds none of them, or on data that is discarded for a stale
+cache line, sets nothing. An error response reaches the blocks whose bytes or index
 entries lie in the faulty beat. From the first block that a fault reaches,
 that block and every later block of the command are delivered as 32 zero bytes.
 Blocks before it carry their data, except that once a fault has been seen the
-engine may deliver as zeros every block of the command not yet delivered. A
-command that meets several faults may report the bits of all of them. The
+engine may deliver as zeros every block of the command not yet delivered. A command that meets several faults reports the bit of at least one of
+them. The
 count is exact in every case.
 
 Errors belong to one command in both releases. A fault in a command's reads,
@@ -417,7 +431,10 @@ may return in any order. The engine then buffers data out of order and
 releases it in order, which limits reads to about half the read channel. The
 engine changes mode only when no read is outstanding, and holds back new reads
 until then, so a register write or a register reset in the middle of traffic
-never changes how outstanding reads are matched. In release 1.1 this holds for
+never changes how outstanding reads are matched. New reads are held from the
+core cycle after the write response. In release 1.0 no read is outstanding
+once the data of every read has left the engine's read buffers, and in
+release 1.1 once the last beat of every read has arrived. In release 1.1 this holds for
 the reads of every command in flight, and the engine may also hold back new
 commands until the new mode has taken effect.
 
@@ -437,8 +454,8 @@ A status of 0 means success.
 Registers
 ---------
 
-The registers are 32 bits wide, at the byte addresses below. Reads of other
-addresses return 0, and writes to them are ignored. Write strobes apply by
+The registers are 32 bits wide, at the byte addresses below. Reads of other addresses return 0, and writes to them are ignored. Bits not
+listed read 0 and ignore writes. Write strobes apply by
 byte. Every access answers OKAY.
 
 ========== ============== ===== ================================================
@@ -455,13 +472,26 @@ Address    Name           Type  Fields
 0x014      ``AXI_ATTR``   RW    bits 3:0 ``arcache``; bits 6:4 ``arprot``;
                                 bits 11:8 ``awcache``; bits 14:12 ``awprot``;
                                 reset value 0x0000_0303
-0x020      ``CMP_BLOCKS`` RO    raw blocks taken for compression
-0x024      ``EXP_BLOCKS`` RO    raw blocks delivered by expansion
+0x020      ``CMP_BLOCKS`` RO    raw blocks taken for compression, counted when
+                                the compressor takes a block from the DMA
+                                port's input buffer, up to two blocks after
+                                its transfer on ``dma_in``
+0x024      ``EXP_BLOCKS`` RO    raw blocks delivered by expansion, counted
+                                when the expander hands a block to the output
+                                buffer, up to two blocks before its transfer
+                                on ``dma_out``
 0x028      ``CACHE_HITS`` RO    expand commands whose first entry hit
 0x02C      ``CACHE_MISS`` RO    expand commands whose first entry missed
 ========== ============== ===== ================================================
 
-* ``irq`` is high while any bit of ``IRQ_STATUS AND IRQ_ENABLE`` is 1.
+* A write takes effect at the ``reg_clk`` edge at which its write response
+  is offered, and ``irq`` follows ``IRQ_STATUS AND IRQ_ENABLE`` at that edge.
+  ``irq`` is high while any bit of ``IRQ_STATUS AND IRQ_ENABLE`` is 1.
+* A busy bit of ``STATUS`` is 1 from the cycle after a command of that side is
+  taken until its completion has passed to the DMA port, and expand busy also
+  until the data of every read has left the read buffers. A completion, and
+  up to two expanded blocks, can still wait at the DMA pins after the bit
+  falls.
 * A done bit is set by every completion sent on that side, and an error bit
   by every completion with a nonzero status.
 * The counters count in the core domain, wrap at 2^32, and are cleared by the
@@ -469,8 +499,8 @@ Address    Name           Type  Fields
   in exactly one of ``CACHE_HITS`` and ``CACHE_MISS``. A malformed command looks
   up nothing and counts in neither. A read returns a value that the counter held within the four
   core cycles before the read data is sent.
-* A change to ``AXI_ATTR`` applies to requests issued from a few cycles after
-  the write response on.
+* A change to ``AXI_ATTR`` applies to requests first offered on the AXI4 pins
+  from the next core cycle on.
 
 Resets
 ------
