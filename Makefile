@@ -220,8 +220,16 @@ test-layout-check: check-layout
 # against the floorplan's rules, every other revision's also against the base's macros, keep-out and
 # pins, the routed netlist against the RTL, and the hand-off views: the timing models against the flat
 # block and the abstract against the layout.
-.PHONY: checks check-power-up check-scan check-final-layout check-equiv-final
-checks: check-power-up check-scan check-final-layout check-equiv-final check-model check-abstract
+.PHONY: checks check-power-up check-scan check-final-layout check-equiv-final check-crossings
+MENDED_REVS := fixed zm_fixed fast_fixed
+checks: check-power-up check-scan check-final-layout check-equiv-final check-model check-abstract \
+  $(if $(filter $(MENDED_REVS),$(REV)),check-crossings)
+
+# Release 1.4 mends the crossings that a reset can split (runs/fixes.rst). The released revisions keep them,
+# so only the mended revisions (MENDED_REVS) are held to the rule: a flop that a reset changes at an asynchronous moment
+# reaches at most one flop of the other clock domain.
+check-crossings: $(B)/1_synth.v
+	python3 scripts/check_crossings.py $< --liberty $(SLOW_LIBS)
 
 check-power-up: $(if $(SRC),$(DESIGN))
 	python3 scripts/power_up.py --design $(DESIGN) --macros tb/models --work $(B)/power_up \
