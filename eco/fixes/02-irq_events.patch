@@ -94,32 +94,33 @@
  );
  
    localparam int CCMD_BITS = 90;
-@@ -332,6 +338,29 @@
+@@ -332,6 +338,30 @@
      end
    end
  
 +  // COMPLETION EVENTS
 +  // IRQ_STATUS is set by the transfer of a completion at the pins, so the
 +  // events are taken from the output registers and the ready pins.
++  // These flops have no reset, so that a core reset right after a transfer
++  // keeps its event. Only the transfer flag sees the valid register, which a
++  // core reset clears at any moment, so a done and an error event cannot split.
 +  logic crsp_sent;
 +  logic xrsp_sent;
++  logic crsp_failed;
++  logic xrsp_failed;
 +
 +  assign crsp_sent = dma_crsp_valid && dma_crsp_ready;
 +  assign xrsp_sent = dma_xrsp_valid && dma_xrsp_ready;
 +
 +  always_ff @(posedge clk) begin
-+    if (!rst_n) begin
-+      cmp_ev_done <= 1'b0;
-+      cmp_ev_error <= 1'b0;
-+      exp_ev_done <= 1'b0;
-+      exp_ev_error <= 1'b0;
-+    end else begin
-+      cmp_ev_done <= crsp_sent;
-+      cmp_ev_error <= crsp_sent && dma_crsp_status != 3'd0;
-+      exp_ev_done <= xrsp_sent;
-+      exp_ev_error <= xrsp_sent && dma_xrsp_status != 3'd0;
-+    end
++    cmp_ev_done <= crsp_sent;
++    crsp_failed <= dma_crsp_status != 3'd0;
++    exp_ev_done <= xrsp_sent;
++    xrsp_failed <= dma_xrsp_status != 3'd0;
 +  end
++
++  assign cmp_ev_error = cmp_ev_done && crsp_failed;
++  assign exp_ev_error = exp_ev_done && xrsp_failed;
 +
    // CHECKS
    ccmd_skid_never_overruns : assert property (@(posedge clk) disable iff (!rst_n)

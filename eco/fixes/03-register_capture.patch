@@ -36,7 +36,7 @@
    logic [3:0]  events;
    logic [3:0]  events_delayed;
    logic [3:0]  events_stretched;
-@@ -62,7 +86,6 @@
+@@ -62,14 +86,18 @@
    logic [31:0] cache_hits;
    logic [31:0] cache_miss;
    logic        clear_sampled;
@@ -44,7 +44,28 @@
  
    assign events = {exp_ev_error, cmp_ev_error, exp_ev_done, cmp_ev_done};
  
-@@ -85,12 +108,20 @@
++  // No reset, as for the events themselves: a completion already transferred
++  // still sets its bits across a core reset.
++  always_ff @(posedge clk) begin
++    events_delayed <= events;
++    events_stretched <= events | events_delayed;
++  end
++
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+-      events_delayed <= 4'd0;
+-      events_stretched <= 4'd0;
+       status <= 3'd0;
+       cmp_blocks <= 32'd0;
+       exp_blocks <= 32'd0;
+@@ -78,19 +106,25 @@
+       clear_sampled <= 1'b0;
+       cache_clear <= 1'b0;
+     end else begin
+-      events_delayed <= events;
+-      events_stretched <= events | events_delayed;
+       status <= {fetch_id_per_tag_active, exp_busy || fetch_busy, cmp_busy};
+       cmp_blocks <= cmp_blocks + 32'(cmp_ev_block);
        exp_blocks <= exp_blocks + 32'(exp_ev_block);
        cache_hits <= cache_hits + 32'(fetch_ev_hit);
        cache_miss <= cache_miss + 32'(fetch_ev_miss);
@@ -67,7 +88,7 @@
    logic       write_byte0;
    logic       write_byte1;
    logic [3:0] irq_status;
-@@ -104,34 +135,34 @@
+@@ -104,34 +138,34 @@
  
    // A completion in the same cycle as the clearing write keeps its bit set.
    assign irq_clear = (write_byte0 && write_address == ADDR_IRQ_STATUS) ? write_data[3:0] : 4'd0;
@@ -113,7 +134,7 @@
        end
      end
    end
-@@ -150,11 +181,11 @@
+@@ -150,11 +184,11 @@
    always_comb begin
      case (read_address)
        ADDR_ID:         read_data = ENGINE_ID;
