@@ -17,7 +17,9 @@ its pins, and its clocks and figures are in Speed grade of release 1.2. It
 reads further ahead to cover the longer NoC latency in cycles, so the order
 and timing of its reads can differ from release 1.1 within those rules.
 Release 1.3 is the 1.1 base in two revisions, one of which fixes a hang of
-long expands after an index fault (Release 1.3).
+long expands after an index fault (Release 1.3). Release 1.4 mends faults of
+the earlier releases in the 1.1 base, the 1.1 zero-mask revision and the
+grade, and differs from them at the pins where Release 1.4 says.
 
 Pins
 ----
@@ -501,6 +503,13 @@ Address    Name           Type  Fields
   core cycles before the read data is sent.
 * A change to ``AXI_ATTR`` applies to requests first offered on the AXI4 pins
   from the next core cycle on.
+* A reset can leave a multi-bit value with some bits old and some new for
+  one cycle. A counter read whose data is taken as a core reset lands can
+  return a mix of the old value and 0, and a request first offered in the
+  two core cycles after the ``reg_clk`` edge at which a register reset lands
+  (the second and third in release 1.4) can carry some bits of the old
+  ``AXI_ATTR`` and some of its reset value. Every such mix of ``AXI_ATTR`` is
+  a legal AXI4 encoding.
 
 Resets
 ------
@@ -573,6 +582,44 @@ Its pins, timing targets, registers and reset behaviour are those of the 1.1
 base. In releases 1.0 and 1.1 of both revisions and in ``spares``, a long
 expand (800 or 3,072 blocks in the tests) can instead stop in that case for
 good. It never completes, and only a core reset clears it.
+
+Release 1.4
+-----------
+
+Release 1.4 has three revisions, each at the clocks, budgets and figures of
+the release it mends: ``fixed`` (the 1.1 base with the fix of ``metal_fix``),
+``zm_fixed`` (the 1.1 zero-mask revision) and ``fast_fixed`` (the grade of
+release 1.2). Each keeps every rule of its release, except as follows.
+
+* Writes. Every write leaves at its own address with its own length, strobes
+  and ``axi_wlast``, whatever ``axi_awready``, ``axi_wready`` and
+  ``axi_bvalid`` hold back. In releases 1.0 to 1.3 a long stall of either
+  channel at the end of a command can lose an index line, or move
+  ``axi_wlast`` and the partial strobes to other beats, while the command
+  still completes with status 0.
+* Interrupts. A done or error bit of ``IRQ_STATUS`` is set, and ``irq``
+  rises, by the transfer of its completion at the DMA pins: never before that
+  transfer, and by the third rising edge of ``reg_clk`` after it. A core
+  reset after the transfer does not drop the bits. A completion transferred
+  in the five core cycles before the release of a register reset reaches the
+  logic still sets its bits, at or after that release, and earlier ones
+  during the reset set none. In releases
+  1.0 to 1.3 the bit is set when the completion reaches the DMA port, which
+  can be long before its transfer while ``dma_crsp_ready`` is low, or while
+  an expand's last blocks wait on ``dma_out``.
+* Register writes reach the core one core cycle later than in the earlier
+  releases. A change to ``AXI_ATTR`` applies to requests first offered on the
+  AXI4 pins from the second core cycle after the write response on, new reads
+  are held for a read ID mode change from the second core cycle after it,
+  and a ``CACHE_CLEAR`` takes effect one core cycle later.
+* A register reset alone never disturbs core traffic, whenever it is
+  asserted. In releases 1.0 to 1.3 a register reset from an asynchronous
+  source that lands at a ``reg_clk`` edge with ``READ_ID_PER_TAG`` at 1 and
+  an expand issuing reads can, rarely, stop the expand side until a core
+    reset.
+* Case 25. In ``zm_fixed``, as in ``fixed`` and ``fast_fixed``, an expand
+  whose index reads meet a bad length or an error response on an index beat
+  completes, by the rules under Expand.
 
 Requests that meet
 ------------------

@@ -37,12 +37,16 @@ synchronous, and the trees are balanced at the crossing registers.
 * Levels (``READ_ID_PER_TAG``, ``AXI_ATTR``, status, counters) cross as they
   are.
 
+These are the crossings of releases 1.0 to 1.3. Release 1.4 takes the events
+at the DMA pins and puts a capture flop on each crossing that a reset can
+split (Mends of release 1.4).
+
 ``rst_n`` and ``reg_rst_n`` each go through a two-flop synchronizer of their own
 domain (``tce_sync``), asserted asynchronously and released on the second
 rising edge. Most flops take the synchronized reset synchronously, because
-ASAP7's scan flops have no asynchronous reset. The synchronizers and the port
-valid and ready registers use asynchronous-reset flops and stay out of the
-scan chains. The synchronized reset is ORed into every clock gate's enable.
+ASAP7's scan flops have no asynchronous reset. The synchronizers, the port
+valid and ready registers and ``irq`` use asynchronous-reset flops and stay
+out of the scan chains. The synchronized reset is ORed into every clock gate's enable.
 
 Clock gates (``tce_clock_gate``, ASAP7's integrated clock gate, test enable on
 ``scan_en``) stop the compressor datapath, the expander datapath and the
@@ -684,8 +688,8 @@ its output is open, and it is no scan flop, so it is on no chain.
 
 The spare-cell stage runs after scan stitching, which follows global
 placement, and before detailed placement, so legalization, the clock tree,
-repair and routing all see the spares. It runs for ``spares`` only, and every
-earlier revision legalizes its stitched database as before. The spares are in
+repair and routing all see the spares. It runs for ``spares`` and for ``fixed`` of release 1.4, and every other
+revision legalizes its stitched database as before. The spares are in
 the power and IR figures at no switching. Only the spare flops' clock pins
 toggle.
 
@@ -803,3 +807,165 @@ passing the floorplan check. Its setup and hold slack are reported beside
 
 Its run record lists the masks that changed (the layers whose shapes differ
 from the ``spares`` GDS) and the slack of every path through a changed net.
+
+Mends of release 1.4
+--------------------
+
+Four faults were found in the released RTL after release 1.3. Three lie in
+every revision of releases 1.0 to 1.3: the write descriptor queue can
+overflow under write back-pressure, the interrupt bits are set before the
+completion reaches the DMA pins, and a register reset from an asynchronous
+source can split a core edge and hang the expand side. The fourth is case 25,
+which the zero-mask revisions keep. Release 1.4 mends them in the three
+revisions that are delivered: the production base, the zero-mask revision
+and the 1.2 GHz grade. The released sources stay as they are, and the mends
+are the patch set ``eco/fixes/``, applied after each revision's released
+patches. Releases 1.0 to 1.3 keep their faults, and the integration notes
+list them.
+
+Revisions
+~~~~~~~~~
+
+==================== ======================== ======================== ========================
+Item                 ``fixed``                ``zm_fixed``             ``fast_fixed``
+==================== ======================== ======================== ========================
+sources              1.0 sources,             1.0 sources,             1.0 sources,
+                     ``eco/overlap/``,        ``eco/zero_mask/``,      ``eco/overlap/``,
+                     the case 25 fix and      ``eco/overlap/``,        ``eco/fast/`` (with its
+                     bench case of            the case 25 fix and      own case 25 fix),
+                     ``eco/metal_fix/``,      bench case of            ``eco/fixes/``
+                     ``eco/fixes/``           ``eco/metal_fix/``,
+                                              ``eco/fixes/``
+clock                941 ps                   941 ps                   833 ps
+layout               the whole flow on the    the whole flow on the    the whole flow on the
+                     1.0 floorplan, with the  1.0 floorplan            1.0 floorplan
+                     spare grid of release
+                     1.3
+configuration        ``signoff/tce_fixed``    ``signoff/tce_zm_fixed`` ``signoff/tce_fast_fixed``
+                     ``.toml``, 1.1 limits    ``.toml``, 1.1 limits    ``.toml``, the grade's
+                                                                       limits
+[frozen]             ``ports``, ``pins``,     the same                 the same
+                     ``pin_order`` and
+                     ``outline`` against the
+                     1.0 base's routed layout
+==================== ======================== ======================== ========================
+
+``fixed`` replaces ``metal_fix`` as the production revision. It is laid out
+anew, so the metal-only ECO stage of release 1.3 is no longer part of the
+build. Its scripts and ECO list stay in the tree and run at commit 2a5b3e0.
+
+Write descriptor queue
+~~~~~~~~~~~~~~~~~~~~~~
+
+The staging unit hands each burst to the AXI4 write master as a descriptor
+(address, beats, bytes of the last beat). The master keeps the descriptors in
+one queue with a read pointer for the address channel and one for the data
+channel, and lets new ones in while both channels' counts leave room. The
+room flag is a register, and the compressor's ``advance`` register, the
+funnel's beat register and the staging unit's open burst follow it. Counted
+from the cycle t whose counts the check samples:
+
+* room is high in t+1,
+* a beat that the funnel drains under room reaches the staging unit in t+2,
+* a beat taken under ``advance`` of t+2 reaches it in t+3, and the burst it
+  closes is pushed in t+4.
+
+The staging unit pushes at most one descriptor a cycle, index lines
+included, so a descriptor can arrive in each of the cycles t to t+4, five in
+all. Releases 1.0 to 1.3 ask for four free places of eight, so a ninth
+descriptor overwrites the oldest one waiting: an index line is lost, or a
+burst leaves with another burst's length, strobes and ``axi_wlast``.
+
+Release 1.4 asks for five free places on each side. At eight places that
+leaves three descriptors for the data channel, which holds full-width
+compression to 0.70 blocks a cycle against the write bound's 0.78
+(interface note, Compress). At full rate the data channel has up to five
+descriptors waiting, so it needs ten places. Lengths and last-beat bytes get
+16, and addresses keep 8, because they wait only while ``axi_awready`` is low
+and at full rate never more than one does. The data channel reads the head's
+length and the next one's a cycle early, so that the 16-way select stays off
+the path to ``axi_wlast`` and ``axi_wstrb``. The early read is never stale,
+because the staging unit releases a burst's beats only when it pushes the
+burst's descriptor and reads them from the macros in the cycle after, so the
+first beat of a burst reaches the master at least two cycles after its
+descriptor.
+
+The staging FIFO's own room (123 of 128 beats) is counted from the same
+cycle and lets in four more beats, 127 at most, so it stays as it is.
+
+Interrupt events
+~~~~~~~~~~~~~~~~
+
+Releases 1.0 to 1.3 take the done and error events where a completion enters
+the DMA port, ahead of the compress completion's skid buffer and of the
+buffer in which an expand completion waits for the command's last blocks. A
+bit can then be set long before the completion's transfer at the pins. In
+release 1.4 the DMA port takes the events from the transfers on ``dma_crsp``
+and ``dma_xrsp``: a done event is a flop set in the cycle after the
+transfer, and an error event is that flop and the transferred status,
+registered at the same edge. Each event is stretched to two core cycles, so
+that exactly one ``reg_clk`` edge sees it, and taken by a register-domain
+flop, so it sets its ``IRQ_STATUS`` bit and ``irq`` at the second or third
+``reg_clk`` edge after the transfer.
+
+The event and stretch flops have no reset. A core reset right after a
+transfer then keeps the completion's bits, where a reset of those flops
+would drop them, or split a done from its error event when it landed at the
+transfer's edge. Only the done flop sees the valid register, which the core
+reset clears at any moment. The flops read 0 two core edges after power-up,
+because no completion is valid during the core reset.
+
+Crossings at a reset
+~~~~~~~~~~~~~~~~~~~~
+
+Both resets assert asynchronously, and most flops take the synchronized
+reset synchronously, so a flop that a reset changes can resolve late at any
+edge. Where such a flop feeds several flops of the other domain, a late
+value can split one edge between them. In releases 1.0 to 1.3
+``READ_ID_PER_TAG`` reaches the request choice, the free count, the reorder
+buffer's tables and twelve clock-gate enables in one core edge, and a split
+leaves a read counted in flight that was never requested. The mode switch
+then waits for good, and the expand side stops until a core reset. The same
+holds, with milder effects, for ``CACHE_CLEAR`` (two core flops) and for the
+completion events into ``IRQ_STATUS`` and ``irq``.
+
+Release 1.4 gives every register output that the core reads
+(``READ_ID_PER_TAG``, ``CACHE_CLEAR`` and ``AXI_ATTR``, 16 bits) one core
+capture flop per bit, and every event into the register domain one register
+capture flop. These flops have no reset and no logic in front, so a late
+value has a whole cycle to settle before it fans out. Each capture adds one
+cycle: register writes reach the core one core cycle later, and the
+interrupt one ``reg_clk`` cycle later.
+
+The crossings check (``scripts/check_crossings.py``, run by ``make checks``
+on the mended revisions) finds the clock domains, the reset synchronizers and
+the flops that a reset changes in the synthesized netlist, and fails when
+such a flop reaches more than one flop of the other domain. On the released
+RTL it names ``READ_ID_PER_TAG``, ``CACHE_CLEAR`` and the four events.
+
+A multi-bit value that changes at a reset, such as a counter at a core reset
+or ``AXI_ATTR`` at a register reset, can still be seen with some bits old and
+some new in the one cycle of the reset. Each of its bits reaches one flop, so
+nothing splits, and every such mix of ``AXI_ATTR`` is a legal AXI4 encoding.
+
+Case 25 in the zero-mask revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fix of release 1.3 makes ``pushed_total`` count the generator's flagged
+lengths. It is a count of lengths and does not depend on the block format,
+so the same patch serves the zero-mask ``tce_rd_sort``, whose flag codes lie
+below its shortest length as in the base.
+
+Targets of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each revision must pass sign-off with the limits and goals of its released
+counterpart, in the 1.0 outline with the base's keep-out, macros and pins,
+and with:
+
+* its bench, with a case for each fault it mends that fails on the released
+  RTL and passes on the mended one,
+* the crossings check,
+* the full-width compress rate of the write bound (``funnel`` run) and every
+  other compress figure of the interface note,
+* for ``fixed``, the spare grid of release 1.3.
