@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements before design work, and a
 second set of cases was raised against it later. The overlapped expand
 commands of release 1.1, the 1.2 GHz grade of release 1.2 and the spare cells
-and metal fix of release 1.3 had reviews of their own. Each row gives the failing
+and metal fix of release 1.3 had reviews of their own, and the faults found
+after release 1.3 are listed with their mends. Each row gives the failing
 case, its severity, the fix in the plan or the interface note, and the test or
 run that covers it. In the first two tables the state column gives the result
 of that run on the frozen RTL of release 1.0 (commit 2327ac7) with the
@@ -585,3 +586,171 @@ The runs named in the states are in ``runs/metal_fix.rst``.
      - closed: the stage refused a digest file with one changed digit, and
        the release runs from an empty build rebuilt ``spares`` with the
        recorded digests, which the ECO stage accepted
+
+Faults found after release 1.3
+------------------------------
+
+Four faults were reported against the released RTL after release 1.3, each
+with its failing case. The cases continue the numbering of the first review.
+Release 1.4 mends them (plan, Mends of release 1.4) in ``fixed``,
+``zm_fixed`` and ``fast_fixed``, and releases 1.0 to 1.3 keep them
+(integration notes, Known limitations). The runs named in the states are in
+``runs/fixes.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 27 18 10
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - 26
+     - Back-to-back compress commands with ``axi_awready`` (or
+       ``axi_wready``) held low. Four descriptors wait, and in each of the
+       next five cycles one more arrives, because the room flag, the
+       ``advance`` register, the funnel's beat register and the open burst
+       follow the check. The ninth overwrites the oldest: an index line is
+       never written, or bursts lose their ``axi_wlast``, and the command
+       completes with status 0.
+     - high
+     - Five free places on each side, the count from the room check. 16
+       places for lengths and last-beat bytes, so that full-width blocks
+       keep the write bound's 0.78 blocks a cycle, and 8 for addresses.
+     - bench case ``write_backpressure`` in the ``funnel`` run, failing on
+       the released RTL; ``fp8_mixed_blocks_per_cycle`` in the same run
+     - STATE26
+   * - 27
+     - A compress with ``dma_crsp_ready`` held low, or an expand whose last
+       blocks wait on ``dma_out``: ``IRQ_STATUS`` and ``irq`` are set when
+       the completion enters the DMA port, some 190 cycles before its
+       transfer.
+     - medium
+     - The DMA port takes the events from the transfers at the pins.
+     - bench case ``interrupt_timing`` in the ``errors`` run, failing on
+       the released RTL
+     - STATE27
+   * - 28
+     - ``reg_rst_n`` falls from an asynchronous source at a ``reg_clk`` edge
+       while ``READ_ID_PER_TAG`` is 1 and an expand issues reads. The
+       register flop resolves late, and the core takes it with no flop of
+       its own into the request choice, the free count, the reorder
+       buffer's tables and clock-gate enables, so one edge can split. A
+       read is counted in flight that was never requested, and the expand
+       side stops until a core reset.
+     - high
+     - One capture flop per bit, with no reset and no logic in front, for
+       every register output that the core reads and every event into the
+       register domain.
+     - the crossings check (``make check-crossings``), failing on the
+       released netlist
+     - STATE28
+   * - 29
+     - The zero-mask revision keeps case 25: 3,200 mixed blocks in one
+       stream, entry 1501 raised so that block 1500 is 200 nibbles long,
+       213 cycles of read latency and one read ID; the expand of blocks 0 to
+       3,071 stops for good.
+     - high
+     - The fix of ``metal_fix`` (``pushed_total`` counts the flagged
+       lengths), which does not depend on the block format.
+     - bench cases ``index_faults`` and ``long_index_fault`` in the
+       ``errors`` run of ``zm_fixed``, failing on the 1.1 zero-mask RTL
+     - STATE29
+
+Review of release 1.4
+---------------------
+
+The plan's section on the mends of release 1.4 was read against the
+requirements and the interface note by a reviewer with no part in it, who
+ran nothing. The cases are numbered R13 to R20. The reviewer found no fault
+in the count of five descriptors, the staging FIFO's room, the split of
+lengths and addresses, the capture latencies against the hit bound and the
+counters' read rule, or the case 25 fix in the zero-mask revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 27 18 10
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - R13
+     - A completion transfers at e0, and ``rst_n`` falls between e1 and e2.
+       The stretch flops take the reset at e2, so the capture flops see 0
+       and neither bit is set, although the DMA took the completion. A reset
+       inside e2's setup window can reset one stretch flop and not the
+       other, giving an error bit without its done bit.
+     - medium
+     - The event and stretch flops have no reset, and the error event is
+       the done flop and the status registered at the same edge, so only
+       one flop a side sees the valid register.
+     - reading; every bench run and the power-up check pass with the
+       change
+     - closed in RTL before the layouts; no bench case resets the core in
+       the cycles after a transfer
+   * - R14
+     - The split of case 28 needs a flop that resolves late, which no
+       zero-delay simulation shows, so a bench case cannot fail on the
+       released RTL.
+     - medium
+     - The crossings check is the case of that fault.
+     - ``make check-crossings``
+     - closed: it fails on the released netlist and passes on the mended
+       ones
+   * - R15
+     - A completion transferred in the last core cycles of a register reset
+       is captured by a flop with no reset and sets its bit at the release,
+       where the interface note said that completions seen in reset set
+       none.
+     - low
+     - The interface note (Release 1.4) states the window: five core cycles
+       before the release reaches the logic.
+     - reading
+     - closed in the interface note; no bench case
+   * - R16
+     - A core reset inside a counter's setup window clears some bits and not
+       others, so a read can return a value the counter never held, and an
+       ``AXI_ATTR`` mix lasts two core cycles.
+     - low
+     - The interface note (Registers) states both mixes.
+     - reading
+     - closed in the interface note
+   * - R17
+     - A netlist with capture flops on the flop loads but the twelve clock
+       gates left on the register would pass a rule that counts only flops.
+     - low
+     - None needed: the check counts clock-gate enables and macro pins as
+       elements, and passes only a single flop data pin.
+     - ``make check-crossings`` on the released netlist lists the clock-gate
+       enables
+     - closed, no change
+   * - R18
+     - If a burst were pushed at the edge at which the head advances, the
+       next length read a cycle early would be stale.
+     - low
+     - None in RTL: a burst's beats are released at its push and read from
+       the macros in the cycle after, so its first beat comes at least two
+       cycles after its descriptor. The plan now says so.
+     - bench case ``write_backpressure`` (every beat's ``axi_wlast`` and
+       strobes)
+     - closed, no change
+   * - R19
+     - ``irq`` as a synchronously reset register stays high up to a
+       ``reg_clk`` cycle after ``reg_rst_n`` falls.
+     - low
+     - None in RTL: ``irq`` is an asynchronous-reset port register. The
+       plan now lists it with the port registers.
+     - ``resets`` run
+     - closed, no change
+   * - R20
+     - The plan's spare grid ran the stage for ``spares`` only, while the
+       release 1.4 table gives ``fixed`` the grid.
+     - low
+     - The plan names both revisions.
+     - ``make check-final-layout REV=fixed`` (spare grid)
+     - closed

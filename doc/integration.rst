@@ -34,8 +34,9 @@ takes power and IR drop at TT.
 Releases
 --------
 
-Releases 1.0 and 1.1 are built in both revisions, and releases 1.2 and 1.3
-in the base only. Make selects each by ``REV``:
+Releases 1.0, 1.1 and 1.4 are built in both revisions, and releases 1.2 and
+1.3 in the base only. Release 1.4 also has a 1.2 GHz grade. Make selects each
+by ``REV``:
 
 ======= ============== ================ ===================================
 Release Revision       ``REV``          Sign-off configuration
@@ -46,7 +47,11 @@ Release Revision       ``REV``          Sign-off configuration
 1.1     zero-mask      ``zm_overlap``   ``signoff/tce_zm_overlap.toml``
 1.2     base, 1.2 GHz  ``fast``         ``signoff/tce_fast.toml``
 1.3     spare cells    ``spares``       ``signoff/tce_spares.toml``
-1.3     metal fix      ``metal_fix``    ``signoff/tce_metal_fix.toml``
+1.3     metal fix      ``metal_fix``    ``signoff/tce_metal_fix.toml``, built
+                                        at commit 2a5b3e0
+1.4     base           ``fixed``        ``signoff/tce_fixed.toml``
+1.4     zero-mask      ``zm_fixed``     ``signoff/tce_zm_fixed.toml``
+1.4     base, 1.2 GHz  ``fast_fixed``   ``signoff/tce_fast_fixed.toml``
 ======= ============== ================ ===================================
 
 Release 1.1 is a functional change to both revisions of 1.0. It is kept as a
@@ -133,6 +138,26 @@ map of ``metal_fix`` shows free.
 
 The spares are in the power and IR figures of both revisions at no switching.
 Only the spare flops' clock pins toggle.
+
+Release 1.4
+~~~~~~~~~~~
+
+Release 1.4 mends three faults of every earlier release and the hang of case
+25 in the zero-mask revision (Known limitations). It has three revisions,
+each laid out anew on the 1.0 floorplan with the outline, keep-out, macro
+placement, pin positions and power grid of 1.0: ``fixed`` is the 1.1 base
+with the fix of ``metal_fix`` and the spare grid of ``spares``, ``zm_fixed``
+the 1.1 zero-mask revision, and ``fast_fixed`` the grade of release 1.2. Each
+has the pins, registers, clocks and budgets of the release it mends, and
+differs from it at the pins only as the interface note's Release 1.4 says.
+
+The production tape-out of release 1.4 takes every layer of ``fixed``. Its
+spares are all free, and a later metal ECO starts from its released database,
+whose routed DEF and netlist digests the hand-off manifest records.
+
+``make handoff REVS="fixed zm_fixed fast_fixed"`` collects the views of the
+three under ``build/handoff/REV``, with the file names of Views, and the spare
+map of ``fixed`` beside its views.
 
 Placement
 ---------
@@ -536,12 +561,29 @@ Known limitations
   error response on an index beat can stop for good: the command never
   completes and only a core reset clears it (design review case 25). Expands
   of 800 and 3,072 blocks stopped in the tests, and expands of 250 and 400
-  blocks did not. Release 1.2 fixes it, and so does ``metal_fix`` of release
-  1.3, while ``spares`` keeps it. A DMA driver on 1.0, 1.1 or ``spares``
+  blocks did not. Release 1.2 fixes it, and so do ``metal_fix`` of release
+  1.3 and every revision of release 1.4, while ``spares`` keeps it. A DMA driver on 1.0, 1.1 or ``spares``
   should bound the time of a long expand and reset the core when it is
   exceeded.
-* ``IRQ_STATUS`` can be set a cycle or two before the completion that sets it
-  is transferred at the DMA pins.
+* In releases 1.0 to 1.3, a stall of ``axi_awready`` or ``axi_wready`` of
+  some hundred cycles at the end of a compress command can overflow the
+  write descriptor queue. An index line is then lost, or bursts leave with
+  ``axi_wlast`` and partial strobes on other beats, and the command still
+  completes with status 0. A NoC that can hold either write channel that
+  long needs release 1.4.
+* In releases 1.0 to 1.3, ``IRQ_STATUS`` and ``irq`` can be set when a
+  completion reaches the DMA port, long before its transfer at the pins while
+  ``dma_crsp_ready`` is low or an expand's last blocks wait on ``dma_out``. A
+  driver on these releases should take the completion from the DMA, not from
+  the interrupt. Release 1.4 sets them by the transfer.
+* In releases 1.0 to 1.3, a register reset from an asynchronous source that
+  lands at a ``reg_clk`` edge while ``READ_ID_PER_TAG`` is 1 and an expand
+  issues reads can, rarely, stop the expand side until a core reset. On
+  these releases assert ``reg_rst_n`` only together with ``rst_n`` or while
+  no expand is in flight. Release 1.4 mends it.
+* In every release a multi-bit value that a reset changes can be seen for
+  one cycle with some bits old and some new: a counter read during a core
+  reset, or ``AXI_ATTR`` on a request offered as a register reset lands.
 * The SRAMs have typical views only, so every timing figure on their paths is
   an estimate until the memory compiler's views replace them.
 * The abstract covers the keep-out with obstructions on M1 to M7, because the

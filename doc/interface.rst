@@ -616,7 +616,7 @@ release 1.2). Each keeps every rule of its release, except as follows.
   asserted. In releases 1.0 to 1.3 a register reset from an asynchronous
   source that lands at a ``reg_clk`` edge with ``READ_ID_PER_TAG`` at 1 and
   an expand issuing reads can, rarely, stop the expand side until a core
-    reset.
+  reset.
 * Case 25. In ``zm_fixed``, as in ``fixed`` and ``fast_fixed``, an expand
   whose index reads meet a bad length or an error response on an index beat
   completes, by the rules under Expand.
