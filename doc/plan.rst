@@ -689,7 +689,12 @@ its output is open, and it is no scan flop, so it is on no chain.
 The spare-cell stage runs after scan stitching, which follows global
 placement, and before detailed placement, so legalization, the clock tree,
 repair and routing all see the spares. It runs for ``spares`` and for ``fixed`` of release 1.4, and every other
-revision legalizes its stitched database as before. The spares are in
+revision legalizes its stitched database as before. In ``spares`` the
+stage sets each cluster's cells out around its point for the legalizer to
+spread. In ``fixed`` it puts them on legal sites, six rows of three abutting
+cells centred on the point and clear of the tap cells, and fixes all but the
+flop, because in the first layout of ``fixed`` the legalizer pushed two
+spares among dense logic over 4 um from their points. The spares are in
 the power and IR figures at no switching. Only the spare flops' clock pins
 toggle.
 

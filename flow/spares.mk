@@ -21,6 +21,11 @@ export SPARE_VT = L
 export SPARE_CELLS = inv2:INVx2 inv4:INVx4 buf2:BUFx2 buf4:BUFx4 nand2a:NAND2x1 nand2b:NAND2x1 \
   nor2a:NOR2x1 nor2b:NOR2x1 aoi21:AOI21x1 oai21:OAI21x1 ao22a:AO22x1 ao22b:AO22x1 xor2:XOR2x1 \
   dlya:HB1xp67 dlyb:HB2xp67 dff:DFFHQNx1 lo:TIELOx1 hi:TIEHIx1
+# The production layout of release 1.4 fixes its spares on legal sites: in its first layout the
+# legalizer pushed two spares over SPARE_BOX_UM from their points (runs/fixes.rst).
+ifeq ($(REV),fixed)
+export SPARE_FIXED = 1
+endif
 export PLACE_START := 5_spares
 # A spares layout is the start of every metal ECO, so these revisions build at one thread count, at
 # which placement and routing repeat exactly.

@@ -100,6 +100,68 @@ proc cluster_point {cx cy} {
   return {}
 }
 
+# FIXED SLOTS
+# With SPARE_FIXED the cells go on legal sites, six rows of three abutting cells centred on the point,
+# and all but the flop are fixed, so that legalization moves the logic around them. Left to the
+# legalizer, a cell can be pushed out of its box where the logic is dense.
+set fixed_slots [expr {[info exists ::env(SPARE_FIXED)] && $::env(SPARE_FIXED)}]
+set row_segments {}
+foreach row [$block getRows] {
+  set bbox [$row getBBox]
+  dict lappend row_segments [$bbox yMin] [list [$bbox xMin] [$bbox xMax] [$row getOrient] [[$row getSite] getWidth]]
+}
+set row_ys [lsort -integer [dict keys $row_segments]]
+
+# Fixed cells already in the rows, the tap cells, which a slot must not overlap.
+set row_taken {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] in {FIRM LOCKED COVER} && ![[$inst getMaster] isBlock]} {
+    set bbox [$inst getBBox]
+    dict lappend row_taken [$bbox yMin] [list [$bbox xMin] [$bbox xMax]]
+  }
+}
+
+proc slot_row {y offset} {
+  upvar row_ys row_ys
+  set index [lsearch -integer -bisect $row_ys $y]
+  set index [expr {max(0, $index) + $offset}]
+  if {$index < 0 || $index >= [llength $row_ys]} {
+    error "no row $offset away from y $y"
+  }
+  return [lindex $row_ys $index]
+}
+
+# The slot nearest x0 on the site grid, within a row segment and clear of the fixed cells, within 20
+# sites either way.
+proc slot_segment {row_y x0 x1} {
+  upvar row_segments row_segments row_taken row_taken
+  set taken [expr {[dict exists $row_taken $row_y] ? [dict get $row_taken $row_y] : {}}]
+  foreach segment [dict get $row_segments $row_y] {
+    lassign $segment xmin xmax orient site
+    set nearest [expr {$xmin + round(double($x0 - $xmin) / $site) * $site}]
+    foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8 9 -9 10 -10 11 -11 12 -12 13 -13 14 -14 15 -15
+                  16 -16 17 -17 18 -18 19 -19 20 -20} {
+      set start [expr {$nearest + $step * $site}]
+      set end [expr {$start + ($x1 - $x0)}]
+      if {$start < $xmin || $end > $xmax} {
+        continue
+      }
+      set clear 1
+      foreach box $taken {
+        lassign $box bx0 bx1
+        if {$start < $bx1 && $bx0 < $end} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        return [list $start $orient]
+      }
+    }
+  }
+  error "no free slot at y $row_y for x $x0 to $x1"
+}
+
 set clock_port [$block findBTerm $::env(SPARE_CLOCK)]
 if {$clock_port eq "NULL" || [$clock_port getNet] eq "NULL"} {
   error "clock port $::env(SPARE_CLOCK) has no net"
@@ -129,6 +191,7 @@ for {set row 0} {$row < $rows} {incr row} {
     }
     # Cells in three columns of six rows around the point, for the legalizer to spread.
     set offset 0
+    set cluster_insts {}
     foreach {name master} $masters {
       if {$name in {lo hi}} {
         set inst [$block findInst ${prefix}_$name]
@@ -150,8 +213,26 @@ for {set row 0} {$row < $rows} {incr row} {
       if {![string match {DFF*} [$master getName]]} {
         $inst setDoNotTouch 1
       }
+      lappend cluster_insts $inst
       incr offset
       incr spare_cells
+    }
+    if {$fixed_slots} {
+      for {set first 0} {$first < [llength $cluster_insts]} {incr first 3} {
+        set group [lrange $cluster_insts $first [expr {$first + 2}]]
+        set width 0
+        foreach inst $group {
+          incr width [[$inst getMaster] getWidth]
+        }
+        set row_y [slot_row $y [expr {$first / 3 - 3}]]
+        lassign [slot_segment $row_y [expr {$x - $width / 2}] [expr {$x - $width / 2 + $width}]] left orient
+        foreach inst $group {
+          $inst setOrient $orient
+          $inst setLocation $left $row_y
+          $inst setPlacementStatus [expr {[string match {DFF*} [[$inst getMaster] getName]] ? "PLACED" : "FIRM"}]
+          incr left [[$inst getMaster] getWidth]
+        }
+      }
     }
     foreach net [dict values $ties] {
       $net setDoNotTouch 1
