@@ -621,7 +621,7 @@ Release 1.4 mends them (plan, Mends of release 1.4) in ``fixed``,
        keep the write bound's 0.78 blocks a cycle, and 8 for addresses.
      - bench case ``write_backpressure`` in the ``funnel`` run, failing on
        the released RTL; ``fp8_mixed_blocks_per_cycle`` in the same run
-     - STATE26
+     - closed in release 1.4: fails on the released RTL of all three trees, passes mended (98 of 98 holds), 0.7882 kept
    * - 27
      - A compress with ``dma_crsp_ready`` held low, or an expand whose last
        blocks wait on ``dma_out``: ``IRQ_STATUS`` and ``irq`` are set when
@@ -631,7 +631,7 @@ Release 1.4 mends them (plan, Mends of release 1.4) in ``fixed``,
      - The DMA port takes the events from the transfers at the pins.
      - bench case ``interrupt_timing`` in the ``errors`` run, failing on
        the released RTL
-     - STATE27
+     - closed in release 1.4: fails on the released RTL, passes mended in both ``reg_clk`` phases
    * - 28
      - ``reg_rst_n`` falls from an asynchronous source at a ``reg_clk`` edge
        while ``READ_ID_PER_TAG`` is 1 and an expand issues reads. The
@@ -646,7 +646,7 @@ Release 1.4 mends them (plan, Mends of release 1.4) in ``fixed``,
        register domain.
      - the crossings check (``make check-crossings``), failing on the
        released netlist
-     - STATE28
+     - closed in release 1.4: the check names the register on the 1.1 netlist and passes on the three mended ones
    * - 29
      - The zero-mask revision keeps case 25: 3,200 mixed blocks in one
        stream, entry 1501 raised so that block 1500 is 200 nibbles long,
@@ -657,7 +657,7 @@ Release 1.4 mends them (plan, Mends of release 1.4) in ``fixed``,
        lengths), which does not depend on the block format.
      - bench cases ``index_faults`` and ``long_index_fault`` in the
        ``errors`` run of ``zm_fixed``, failing on the 1.1 zero-mask RTL
-     - STATE29
+     - closed in ``zm_fixed``: both cases stop on the 1.1 zero-mask RTL and pass mended
 
 Review of release 1.4
 ---------------------

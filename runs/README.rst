@@ -213,6 +213,22 @@ only, so every slack on their paths is an estimate.
 76  48dace5 metal_fix   sign-off,    +40.6     0       +9.5                     15,666     ``metal_fix.rst``
                         release 1.3,
                         PASS
+77  f3d17f4 fixed       final        +31.3     0       +9.4    211       0      see record ``fixes.rst``
+                        (before R13)
+78  f3d17f4 zm_fixed    final        +23.6     0       +10.2   235       0      16,320     ``fixes.rst``
+79  f3d17f4 fast_fixed  final        +10.7     0       +7.3    270       0      16,482     ``fixes.rst``
+80  f3d17f4 fixed       final, spare see                                        see record ``fixes.rst``
+                        check FAIL   record
+81  bbde9d2 fixed       final        +27.4     0       +9.6    193       0      15,673     ``fixes.rst``
+82  f3d17f4 zm_fixed    sign-off,    +28.2     0       +10.1                    16,321     ``fixes.rst``
+                        recorded,
+                        PASS
+83  f3d17f4 fast_fixed  sign-off,    +18.7     0       +4.9                     16,483     ``fixes.rst``
+                        recorded,
+                        PASS
+84  bbde9d2 fixed       sign-off,    +34.6     0       +9.5                     15,687     ``fixes.rst``
+                        recorded,
+                        PASS
 === ======= =========== ============ ========= ======= ======= ========= ====== ========== ======================
 
 Rows 5 and 6 rebuild rows 2 and 3 from the stitching stage on, after the fixes

@@ -151,14 +151,74 @@ note, or were found already covered.
 Layouts
 -------
 
-LAYOUTS
+Each revision was laid out with ``make final`` at 5 threads on the 1.0
+floorplan, three side by side. A first set, before the R13 change, routed
+``fixed`` at +31.3 / +9.4 ps, ``zm_fixed`` at +21.9 ps with a hold miss of
+-3.9 ps that the ECO stage mended (+10.4 ps), and ``fast_fixed`` at +21.3 /
++7.0 ps. The set below is after it. The flow's figures (slow-corner setup,
+fast-corner hold, after the ECO stage):
+
+============ ========== ========= ========== ====== ========== ============
+Revision     setup      hold      overflow   DRC    cells      utilization
+============ ========== ========= ========== ====== ========== ============
+fixed        +27.4 ps   +9.6 ps   193        0      100,605    56.8%
+zm_fixed     +23.6 ps   +10.2 ps  235        0      103,973    59.1%
+fast_fixed   +10.7 ps   +7.3 ps   270        0      102,217    59.7%
+============ ========== ========= ========== ====== ========== ============
+
+The first layout of the new RTL for ``fixed`` failed the floorplan check:
+
+::
+
+    FAIL spare spare_x01y11_nor2a lies over 4 um from its cluster point
+    FAIL spare spare_x06y07_nor2a lies over 4 um from its cluster point
+
+The legalizer of detailed placement had moved each NOR2 about 2.4 um left
+among dense logic (4.3 um from its point). The spare stage now puts the
+cells of ``fixed`` on legal sites, six rows of three abutting cells clear of
+the tap cells, and fixes all but the flop (``SPARE_FIXED``). Its first try
+overlapped 55 tap cells and stopped detailed placement (DPL-0033), so the
+slots now step along the row past fixed cells. The relaid ``fixed`` passes
+the check with a reach of 10.6 um. ``spares`` keeps its arrangement, and its
+rebuild at bbde9d2 gave the DEF and netlist digests recorded at its release
+(``681c94c9...``, ``d63f54a4...``).
+
+In the first set the timing model check failed on ``fast_fixed`` (model
+379.9 ps, flat 370.1 ps for ``axi_wready`` input setup at the slow corner,
+against the 5 ps bound), on a path through full-adder cells into the staging
+unit's ``queue_count``. The second layout passed (largest difference
++1.7 ps). The cause was not found.
 
 Sign-off
 --------
 
-SIGNOFF
+``make signoff REVS=REV SIGNOFF_CORES=12`` of each, one at a time, ran the
+project checks (power-up, scan shift, floorplan, equivalence of the routed
+netlist, timing models, abstract, crossings) and a recorded whole sign-off:
+
+::
+
+    SIGNOFF PASS tce_zm_fixed: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS tce_fast_fixed: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS tce_fixed: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+``zm_fixed``: setup +28.2 ps, hold +10.1 ps, 72.5 mW, 89,425 cells after
+synthesis, full-width compress 0.7882, fetch 0.958 of the bound, expand 1.030
+of the target, short expands 0.447. ``fast_fixed``: setup +18.7 ps, hold
++4.9 ps at 833 ps, 81.2 mW, 86,537 cells, 0.7871, 0.947, 1.044, 0.411.
+``fixed``: setup +34.6 ps, hold +9.5 ps, 71.9 mW, 83,254 cells, 0.7871, 0.958,
+1.039, 0.4616 (``spares``: +45.6 ps, +9.5 ps, 72.24 mW, 82,758 cells). The
+crossings check passed on all three, and the timing models were within
+2.0 ps of the flat block.
 
 Open
 ----
 
-OPEN
+* No bench case resets the core in the cycles after a transfer (R13) or
+  releases a register reset just after one (R15).
+* The interrupt bound holds with no cycle to spare for a transfer between
+  ``reg_clk`` edges.
+* The first ``fast_fixed`` layout's timing model was 9.8 ps optimistic on one
+  port, for a reason not found; the signed-off layout's is within 1.7 ps.
+* No release run from a clean checkout and no hand-off of release 1.4 were
+  made.

@@ -51,6 +51,58 @@ tce_fast,setup_slack_ns,0.019088
 tce_fast,synth_cells,84094
 tce_fast,timed_endpoints,96764
 tce_fast,wire_length_um,765347
+tce_fast_fixed,bench_compress_blocks_per_cycle,0.9993
+tce_fast_fixed,bench_expand_blocks_per_cycle,0.9913
+tce_fast_fixed,bench_expand_bytes_per_block,21.0156
+tce_fast_fixed,bench_fetch_bytes_per_cycle,30.297
+tce_fast_fixed,bench_fp8_mixed_blocks_per_cycle,0.7871
+tce_fast_fixed,bench_hit_address_cycles,7
+tce_fast_fixed,bench_read_tags,32
+tce_fast_fixed,bench_reorder_fetch_bytes_per_cycle,13.6935
+tce_fast_fixed,bench_short_expand_blocks_per_cycle,0.4114
+tce_fast_fixed,bench_spread_fetch_bytes_per_cycle,14.9399
+tce_fast_fixed,cell_area_um2,16483.5
+tce_fast_fixed,core_area_um2,36996.8
+tce_fast_fixed,die_area_um2,38691.5
+tce_fast_fixed,die_aspect_ratio,1.29173
+tce_fast_fixed,excepted_endpoints,8
+tce_fast_fixed,exceptions,8
+tce_fast_fixed,expand_share_of_target,1.04347
+tce_fast_fixed,fetch_share_of_bound,0.946781
+tce_fast_fixed,hold_slack_ns,0.004874
+tce_fast_fixed,max_delays_ns,2.499
+tce_fast_fixed,period_ns,0.833
+tce_fast_fixed,power_mw,81.205
+tce_fast_fixed,setup_slack_ns,0.018732
+tce_fast_fixed,synth_cells,86537
+tce_fast_fixed,timed_endpoints,97180
+tce_fast_fixed,wire_length_um,761391
+tce_fixed,bench_compress_blocks_per_cycle,0.9993
+tce_fixed,bench_expand_blocks_per_cycle,0.9872
+tce_fixed,bench_expand_bytes_per_block,21.0156
+tce_fixed,bench_fetch_bytes_per_cycle,30.662
+tce_fixed,bench_fp8_mixed_blocks_per_cycle,0.7871
+tce_fixed,bench_hit_address_cycles,7
+tce_fixed,bench_read_tags,32
+tce_fixed,bench_reorder_fetch_bytes_per_cycle,12.993
+tce_fixed,bench_short_expand_blocks_per_cycle,0.4616
+tce_fixed,bench_spread_fetch_bytes_per_cycle,12.6789
+tce_fixed,cell_area_um2,15687.5
+tce_fixed,core_area_um2,36996.8
+tce_fixed,die_area_um2,38691.5
+tce_fixed,die_aspect_ratio,1.29173
+tce_fixed,excepted_endpoints,8
+tce_fixed,exceptions,8
+tce_fixed,expand_share_of_target,1.03916
+tce_fixed,fetch_share_of_bound,0.958187
+tce_fixed,hold_slack_ns,0.00945
+tce_fixed,max_delays_ns,2.823
+tce_fixed,period_ns,0.941
+tce_fixed,power_mw,71.9407
+tce_fixed,setup_slack_ns,0.034594
+tce_fixed,synth_cells,83254
+tce_fixed,timed_endpoints,88740
+tce_fixed,wire_length_um,745297
 tce_metal_fix,bench_compress_blocks_per_cycle,0.999
 tce_metal_fix,bench_expand_blocks_per_cycle,0.9872
 tce_metal_fix,bench_expand_bytes_per_block,21.0156
@@ -155,6 +207,32 @@ tce_zm,setup_slack_ns,0.034007
 tce_zm,synth_cells,80698
 tce_zm,timed_endpoints,78430
 tce_zm,wire_length_um,678192
+tce_zm_fixed,bench_compress_blocks_per_cycle,0.9993
+tce_zm_fixed,bench_expand_blocks_per_cycle,0.9783
+tce_zm_fixed,bench_expand_bytes_per_block,21.0078
+tce_zm_fixed,bench_fetch_bytes_per_cycle,30.662
+tce_zm_fixed,bench_fp8_mixed_blocks_per_cycle,0.7882
+tce_zm_fixed,bench_hit_address_cycles,7
+tce_zm_fixed,bench_read_tags,32
+tce_zm_fixed,bench_reorder_fetch_bytes_per_cycle,12.5457
+tce_zm_fixed,bench_short_expand_blocks_per_cycle,0.4471
+tce_zm_fixed,bench_spread_fetch_bytes_per_cycle,13.1219
+tce_zm_fixed,cell_area_um2,16321
+tce_zm_fixed,core_area_um2,36996.8
+tce_zm_fixed,die_area_um2,38691.5
+tce_zm_fixed,die_aspect_ratio,1.29173
+tce_zm_fixed,excepted_endpoints,8
+tce_zm_fixed,exceptions,8
+tce_zm_fixed,expand_share_of_target,1.02979
+tce_zm_fixed,fetch_share_of_bound,0.958187
+tce_zm_fixed,hold_slack_ns,0.010086
+tce_zm_fixed,max_delays_ns,2.823
+tce_zm_fixed,period_ns,0.941
+tce_zm_fixed,power_mw,72.5386
+tce_zm_fixed,setup_slack_ns,0.02815
+tce_zm_fixed,synth_cells,89425
+tce_zm_fixed,timed_endpoints,91944
+tce_zm_fixed,wire_length_um,792683
 tce_zm_overlap,bench_compress_blocks_per_cycle,0.999
 tce_zm_overlap,bench_expand_blocks_per_cycle,0.9783
 tce_zm_overlap,bench_expand_bytes_per_block,21.0078
