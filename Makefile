@@ -150,16 +150,25 @@ release:
 	$(MAKE) --no-print-directory handoff
 
 # TESTS
-# Every step runs even after an earlier one failed, and the summary counts them.
-TEST_STEPS = model-tests bench overlap-sources overlap-bench fast-bench spares-bench fixed-bench zm-fixed-bench fast-fixed-bench flow equivalence \
-  early-signoff layout-check
+# Every step runs even after an earlier one failed, and the summary counts them. The bench steps spend most
+# of their time compiling the bench on one core and share no files once the patched sources are made, so
+# they run side by side with the flow steps, which run in order.
+BENCH_STEPS = bench overlap-bench fast-bench spares-bench fixed-bench zm-fixed-bench fast-fixed-bench
+TEST_STEPS = model-tests overlap-sources $(BENCH_STEPS) flow equivalence early-signoff layout-check
 .PHONY: $(addprefix test-,$(TEST_STEPS))
 
 test:
 	@mkdir -p build/test
-	@passed=0; failed=0; \
+	@for step in $(TEST_STEPS); do rm -f build/test/$$step.result; done; \
+	run() { if $(MAKE) --no-print-directory test-$$1 REV=base > build/test/$$1.log 2>&1; then echo pass; else echo FAIL; fi \
+	  > build/test/$$1.result; }; \
+	run model-tests; run overlap-sources; \
+	for step in $(BENCH_STEPS); do run $$step & done; \
+	for step in flow equivalence early-signoff layout-check; do run $$step; done; \
+	wait; \
+	passed=0; failed=0; \
 	for step in $(TEST_STEPS); do \
-	  if $(MAKE) --no-print-directory test-$$step REV=base > build/test/$$step.log 2>&1; then \
+	  if [ "$$(cat build/test/$$step.result 2>/dev/null)" = pass ]; then \
 	    echo "test $$step: pass"; passed=$$((passed + 1)); \
 	  else \
 	    echo "test $$step: FAIL"; tail -n 15 build/test/$$step.log | sed 's/^/    /'; failed=$$((failed + 1)); \
